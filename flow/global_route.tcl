@@ -23,11 +23,34 @@ global_route \
     -congestion_report_file $reports/5_1_congestion.rpt \
     -verbose
 
-# ELECTRICAL REPAIR
-# The global routes lengthen some nets beyond the placement estimate. Cells
-# that the repair adds or moves are legalized and their nets routed again.
+# WIRE PARASITICS
+# The platform's layer values give Metal5 0.086 fF/um. A fit of the first
+# routed run's extraction gives about 0.20 fF/um in this channel, where the
+# long buses run on Metal5 between TopMetal1 straps, so the estimate from
+# the global routes missed the long nets by up to 0.8 ns. The fitted values
+# replace the platform's, 12% higher at the slow corner and 12% lower at the
+# fast one, as sign-off takes them. The resistances stay the platform's.
+set wire_rc {
+    Metal2 2.53519e-3 1.19e-4
+    Metal3 1.54329e-3 1.59e-4
+    Metal4 6.31424e-4 1.44e-4
+    Metal5 6.84051e-4 2.04e-4
+}
+foreach {layer resistance capacitance} $wire_rc {
+    set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
+    set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 0.88}]
+}
+
+# REPAIR
+# The global routes lengthen the long nets beyond the placement estimate, so
+# slew, capacitance, setup and hold are repaired again on them. The detours
+# of the detailed routes still cost the longest paths up to 0.3 ns against
+# this estimate, hence the margins. Cells that the repair adds or moves are
+# legalized and their nets routed again.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.5 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

@@ -49,7 +49,15 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0
      - 33,194, 529,084 um2, 63.7%
-
+   * - J
+     - run F's database, as I, with slew, capacitance, setup and hold repaired on the global routes
+     - GDS, no sign-off run
+     - -0.81 ns (final stage, sign-off's corners)
+     - -14.4 ns
+     - +0.05 ns
+     - 0
+     - 0 (router)
+     - 33,316, 530,830 um2, 63.8%
    * - K4
      - ECO on run I's database: cell sizes against sign-off's scaled parasitics, every cell free in legalization
      - GDS, sign-off stopped after ``ir``
@@ -68,5 +76,15 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0 (router), 24 open clock trunk nets and 50 markers on them in sign-off's routing check
      - 33,194 cells, 161 sized up
+   * - L
+     - as J, with the global-route capacitances fitted to run I's extraction and 0.3 ns of setup margin
+     - GDS, sign-off
+     - -0.082 ns
+     - -0.23 ns
+     - +0.050 ns
+     - 0
+     - 0
+     - 33,413, 532,673 um2, 63.9%
 
-Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I), ``eco.rst`` (K1 to K6).
+Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
+``eco.rst`` (K1 to K6), ``wire_parasitics.rst`` (J, L).

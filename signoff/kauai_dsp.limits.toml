@@ -84,3 +84,9 @@ min = 628000
 [[goal]]
 figure = "bench_fir128_cycles_per_output"
 max = 130
+
+# OUTLINE
+# Fixed at RTL freeze: die 2,355.36 x 801.36 um, 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1887492
