@@ -49,7 +49,7 @@ foreach {layer resistance capacitance} $wire_rc {
 # legalized and their nets routed again.
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.5 -verbose
+repair_timing -setup -setup_margin 0.3 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
