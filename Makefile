@@ -127,7 +127,7 @@ check-floorplan: place
 check-floorplan-faults: global-place
 	@for fault in utilization=70 pin_halo=30 in_edge=top north_orient=MX \
 			max_signal_layer=Metal4 database=$(BUILD)/2_1_floorplan.odb \
-			slot_shift=6 database=$(BUILD)/missing.odb; do \
+			slot_shift=6 chain_spread=0 database=$(BUILD)/missing.odb; do \
 		if CHECK_DB=$(BUILD)/3_4_global_place.odb CHECK_FAULT=$$fault \
 				$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/fault_$${fault//[\/=]/_}.log 2>&1; then \
 			echo "fault $$fault was not caught"; exit 1; \
@@ -147,3 +147,4 @@ clean-flow:
 
 include flow/checks.mk
 include flow/backend.mk
+include flow/views.mk

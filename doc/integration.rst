@@ -2,65 +2,392 @@
 kauai-dsp integration
 =======================
 
-The tile is delivered as one hard macro, ``kauai_dsp``, with an outline of about 3:1 that sits between the converter front end and the host subsystem. These notes give what the chip needs to place, power, clock and time it. The ports and their behaviour are in the interface specification.
+The tile is delivered as one hard macro, ``kauai_dsp``, which sits between the converter front end and the host subsystem. The die is 2,355.36 x 801.36 um, about 3:1, with the input stream on the south long edge and the output stream on the north one. These notes give what the chip needs to place, power, clock, time and test it. The ports and their behaviour are in the interface specification.
 
-Placement and pins
-==================
+Pins
+====
+
+Every signal pin is a 0.20 x 0.72 um rectangle at the die edge. Pins on the long edges are on Metal2 and pins on the short edges on Metal3. The flow places each group inside a region of its edge and then moves each pin to the nearest point of that region to the cells it serves, so positions can move from one build to the next. The LEF of the release gives the exact positions. The spans below are the pin centres in a LEF written from the placed database of the current flow.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Region
+     - Span in this build
    * - south (long)
-     - input stream: ``in_valid``, ``in_tag``, ``in_data``, ``in_ready``, at the middle of the edge
+     - Metal2
+     - ``in_valid``, ``in_tag``, ``in_data``, ``in_ready`` (36)
+     - the gap between ``u_data_ram1`` and ``u_data_ram2``, 20 um clear of each
+     - x 1,021.92 to 1,333.92 um
    * - north (long)
-     - output stream: ``out_valid``, ``out_data``, ``out_ready``, east of the coefficient SRAMs
+     - Metal2
+     - ``out_valid``, ``out_data``, ``out_ready`` (34)
+     - from 20 um east of ``u_coef_ram1`` to 20 um short of the core's east edge
+     - x 1,669.92 to 1,931.52 um
    * - west (short)
-     - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - Metal3
+     - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (22)
+     - the channel between the macro rows, 20 um clear of each
+     - y 224.28 to 577.08 um
    * - east (short)
-     - ``st_*`` and ``irq``
+     - Metal3
+     - ``st_running``, ``st_halted``, ``st_error``, ``st_overflow``, ``st_pc``, ``irq`` (14)
+     - as the west edge
+     - y 409.08 to 486.78 um
 
-Signal pins are on Metal2 to Metal5. The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps of the block's grid. TopMetal2 is free for the chip over the whole block.
+Layers and keep-outs
+====================
 
-Power
-=====
+The block routes its signals on Metal2 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip places no cell and routes no wire on those layers inside it. TopMetal2 is free over the whole block. The chip reaches the supply straps through TopVia2 from TopMetal2 and the signal pins from outside the outline.
 
-The block has one supply, ``VDD`` at 1.2 V nominal, and one ground, ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. The block's own static drop is held to 3% a rail at its TopMetal1 pins. That budget is the block's share only: the chip grid down to those pins must be budgeted on top of it, because the drops add.
+Supplies
+========
 
-Clocks and resets
-=================
+The block has one supply, ``VDD`` at 1.2 V nominal, and one ground, ``VSS``. The SRAM array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block. Both nets have their pins on the TopMetal1 straps of the block's grid, which run the full height of the die.
 
-``clk_core`` (120 MHz) and ``clk_fab`` (50 MHz) are asynchronous, and every path between them is bounded by 8 ns of delay in the block's constraints, with no hold check. In scan shift both clocks run at 25 MHz. Each reset is taken into each domain through a synchronizer, so the chip may drive ``rst_core_n`` and ``rst_fab_n`` asynchronously. Each reset must stay low for at least four cycles of the slower clock with both clocks running.
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Width
+     - Strap centres
+   * - ``VDD``
+     - 31 TopMetal1 straps
+     - 2.2 um
+     - x = 61.48 + 75.6 k um, k = 0 to 30
+   * - ``VSS``
+     - 31 TopMetal1 straps
+     - 2.2 um
+     - x = 23.68 + 75.6 k um, k = 0 to 30
+
+The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 35.8 mW on the FIR workload in the sign-off run of run I, about 30 mA at 1.2 V.
+
+Static IR drop
+--------------
+
+The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.09% on each rail in run I.
+
+The chip adds the drop of its own grid from its supply pads to the straps. If the chip allows D% from pad to cell, its grid down to the block's pins may use D% less the 3%, whatever the block measured. The block's figure assumes every strap is fed, so the chip must connect all 31 straps of each net.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - 0.25 ns
+     - 0.05 ns
+   * - ``clk_fab``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+
+The two clocks are asynchronous. Every path between them inside the block is bounded by 8 ns in the block's constraints, with no hold check, so the chip needs no relation between them. The clock tree stage gives each clock pin one ``sg13g2_buf_16`` as the root of the block's tree. The block's clock insertion delay is in its Liberty as the shortest and longest clock tree path of each clock, which a chip tree can balance against. The release figures come from the release views (section Timing at the ports).
+
+Resets
+======
+
+Each reset is taken into each domain through a synchronizer of that domain, so the chip may assert and release ``rst_core_n`` and ``rst_fab_n`` at any time and in either order. Each reset must stay low for at least four cycles of the slower clock with both clocks running. The interface specification (section Resets) gives the behaviour in full. As seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Ports
+   * - ``rst_core_n`` low
+     - ``in_ready`` and ``out_valid`` fall within three ``clk_fab`` edges, and only then does the core logic enter reset
+   * - ``rst_fab_n`` low
+     - ``in_ready`` and ``out_valid`` fall within three ``clk_fab`` edges, and the program keeps running
+   * - either reset released
+     - ``in_ready`` and ``out_valid`` stay low until both sides of their FIFO have left reset
+
+In ``scan_mode`` the synchronizers are bypassed. Both resets must be held high while the chains shift, because a reset would clear the flip-flops being shifted, and the shift constraints hold them at 1.
 
 Timing at the ports
 ===================
+
+The budgets are the delay outside the block. They count from the mean clock arrival at the block's registers, as the block's constraints of each mode set them (``constraints/kauai_dsp_func.sdc``, ``constraints/kauai_dsp_shift.sdc``).
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
-   * - ``in_*``, ``out_ready``
+     - Mode
+     - Latest
+     - Earliest
+   * - ``in_valid``, ``in_tag``, ``in_data``, ``out_ready``
      - ``clk_fab``
-     - inputs arrive 9.0 ns after the clock edge
-   * - ``out_valid``, ``out_data``, ``in_ready``
+     - functional
+     - inputs arrive 9.0 ns after the edge
+     - inputs change no earlier than the edge
+   * - ``in_ready``, ``out_valid``, ``out_data``
      - ``clk_fab``
-     - outputs must be captured 8.0 ns before the next edge
+     - functional
+     - outputs are captured 8.0 ns before the next edge
+     - outputs are held 0.0 ns after the edge
    * - ``st_*``, ``irq``
      - ``clk_core``
-     - outputs must be captured 4.2 ns before the next edge
-   * - ``scan_*``
-     - shift clock
-     - 25% of the period each side
+     - functional
+     - outputs are captured 4.2 ns before the next edge
+     - outputs are held 0.0 ns after the edge
+   * - ``scan_in``, ``scan_out`` of chains 0 to 5
+     - ``clk_core``
+     - shift
+     - 10 ns, a quarter of the 40 ns period, each side
+     - 0.0 ns
+   * - ``scan_in``, ``scan_out`` of chains 6 and 7
+     - ``clk_fab``
+     - shift
+     - 10 ns each side
+     - 0.0 ns
 
-Budgets count from the mean clock arrival at the block's port registers. The constraints of each mode are ``constraints/kauai_dsp_func.sdc`` and ``constraints/kauai_dsp_shift.sdc``. In functional mode ``scan_en`` and ``scan_mode`` must be held low.
+In functional mode ``scan_en`` and ``scan_mode`` must be held low. ``out_ready`` drives the load enable of the output registers directly, so it has the same budget as the other inputs.
+
+Views check
+-----------
+
+``make views-check`` reads the LEF and the Liberty of each corner back from ``build/views`` (``VIEWS_DIR`` selects another folder) into an OpenROAD session of its own, slow and then fast, with the block instantiated in a generated wrapper whose ports go straight to the block's pins. It fails when a view is missing, a read or the link fails, the LEF and Liberty pins differ, a port belongs to no group, or a figure is missing. For each group it prints the worst figure that the Liberty gives, its limit and the margin, and it fails on a negative margin, naming the group, figure and port.
+
+The clocks are set as above and reach the block's pins with no latency, so every Liberty figure counts from the clock edge at the pin. Outputs carry 20 fF. The budgets count from the mean register arrival instead, which the Liberty does not carry. The check takes the midpoint L of the shortest and longest clock tree path of the clock in its place, so for a period T, setup uncertainty u and hold uncertainty h:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - input setup
+     - at most T - u - latest - L
+   * - input hold
+     - at most earliest + L - h
+   * - clock to output, latest
+     - at most T - u - latest + L
+   * - clock to output, earliest
+     - at least L - earliest + h
+
+The scan groups use the 40 ns shift period. The views are written in the functional mode, but the scan data ports keep their arcs there, through the scan data pins and the last flip-flop of each chain. The true mean register arrival lies within the Liberty's range, so a clock tree with a wide spread between its earliest sink (an SRAM clock pin) and its latest one makes the limits approximate. The block's own sign-off times the ports against the true mean.
+
+Port figures of the release views
+---------------------------------
+
+This table is to be filled from ``make views-check`` on the views of the release run. No release views have been checked yet, and no figure below may be taken from another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - Slow corner margin
+     - Fast corner margin
+   * - stream inputs
+     - setup, hold
+     - release run
+     - release run
+   * - stream outputs
+     - clock to output, latest and earliest
+     - release run
+     - release run
+   * - status outputs
+     - clock to output, latest and earliest
+     - release run
+     - release run
+   * - scan in and out, both domains
+     - as above
+     - release run
+     - release run
+   * - clock insertion
+     - shortest and longest, both clocks
+     - release run
+     - release run
+
+The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The whole block met hold at the fast corner by +0.050 ns in the sign-off run of run L.
+
+Fault runs
+----------
+
+We tested the check on views of our own, which are not the hand-off views. A copy of the placed database (``build/flow/3_7_place.odb`` of the current flow) had views written by a copy of ``flow/views.tcl`` with placement parasitics in place of the SPEF. That database has no clock tree, and its clock tree paths ran from 0.84 to 12.99 ns on ``clk_core`` at the slow corner, so the check failed on four hold and earliest-output figures at each corner, as it should. A second copy taken through copies of the clock tree and repair stages (``flow/cts.tcl``, ``flow/repair_post_cts.tcl``) gave views on which every group passed at both corners. On those views ``make views-check-faults`` runs the check once with the fast Liberty missing and once with 8.0 ns of the status outputs' 8.333 ns period outside the block, and both failed:
+
+::
+
+   fault missing_view: FAIL .../partial_views/kauai_dsp_fast.lib does not exist
+   fault tight_budget: FAIL status outputs: clock to output, max of 3.650 ns at st_pc[4] breaks the budget (at most 1.969 ns)
+
+Antenna data at the pins
+========================
+
+The LEF abstract that ``write_abstract_lef`` writes carries no antenna data (checked on the test views above): no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL``. The block's own antenna check covers its wires only, so the chip's router sees the block's input pins as carrying no gate and will not protect its own wires to them. Inside the block every signal pin connects to exactly one cell pin next to the pin. In a copy of the placed database taken through copies of the clock tree and repair stages, an input drives a buffer (``sg13g2_buf_1`` to ``sg13g2_buf_16``) or a hold delay cell (``sg13g2_dlygate4sd3_1``), and every output is driven by an ``sg13g2_buf_4``. The smallest gate behind an input is then 0.1092 um2 on Metal1 (the kit's LEF for ``sg13g2_dlygate4sd3_1``). The chip should check its wires to the input pins against that gate area, or give each such net a diode near the pin. The cell behind a pin can change with every repair, so the release database must be read again.
+
+Scan
+====
+
+Full scan has eight chains. No chain crosses a clock domain, and the chains of each domain differ in length by at most one flip-flop. The longest chain sets the shift time, 504 cycles at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0 to 5
+     - ``clk_core``
+     - 504
+   * - 6
+     - ``clk_fab``
+     - 313
+   * - 7
+     - ``clk_fab``
+     - 314
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion on the placed database (section Netlist checks). ``scan_en`` high selects the scan data of every flip-flop and opens every clock gate, and ``scan_mode`` high bypasses the reset synchronizers. The floorplan check holds the chain count, the domains and the lengths (``flow/check_floorplan.tcl``, section scan), and the scan shift simulation below shifts every chain.
+
+Slice placement script
+======================
+
+``flow/slices.tcl`` is part of the hand-off. It places 712 datapath registers in bit order, in columns under the data output pins of the SRAM that they exchange data with, and fixes them before global placement, so the placer fills the logic around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Under the pins of
+     - Columns
+     - Bands
+   * - read capture registers ``u_datapath.u_bank_steer.capture``
+     - 192, 32 for each bank
+     - each data and coefficient bank
+     - ``A_DOUT[0]`` to ``[31]``
+     - 0
+   * - operation register ``u_sequencer.operation``
+     - 64
+     - ``u_prog_ram``
+     - ``A_DOUT[0]`` to ``[63]``
+     - 0
+   * - product mantissa ``u_datapath.u_multiplier.c_mantissa``
+     - 32
+     - ``u_coef_ram0``
+     - ``A_DOUT[0]`` to ``[31]``
+     - 2
+   * - product exponent ``u_datapath.u_multiplier.c_exponent``
+     - 8
+     - ``u_coef_ram1``
+     - ``A_DOUT[0]`` to ``[7]``
+     - 2
+   * - accumulator n mantissa ``u_datapath.u_accumulator.accumulator[n].mantissa``
+     - 4 x 32
+     - ``u_coef_ram0``
+     - ``A_DOUT[0]`` to ``[31]``
+     - 3 + n
+   * - accumulator n exponent ``u_datapath.u_accumulator.accumulator[n].exponent``
+     - 4 x 8
+     - ``u_coef_ram1``
+     - ``A_DOUT[0]`` to ``[7]``
+     - 3 + n
+   * - pointer registers ``u_datapath.u_address_unit.pointer``
+     - 256, 16 pointers of 16 bits
+     - ``u_prog_ram``
+     - ``A_DOUT[32]`` to ``[63]``
+     - 2 to 9, two pointers a band
+
+Each 40-bit accumulator and the product thus run west to east in bit order, mantissa under ``u_coef_ram0`` and exponent under the first columns of ``u_coef_ram1``. The multiplier's other pipeline registers are left to the placer.
+
+Slots
+-----
+
+The script finds every register by its instance name (the synthesis suffix stripped) and every macro by name (``u_prog_ram``, ``u_coef_ram0`` and so on, each with its ``u_macro``). For bit b of a group with lowest bit b0, C columns from the first column c0 and first band B0:
+
+- the column is c0 + (b - b0) mod C and the band B0 + (b - b0) div C
+- the pin ``A_DOUT[column]`` is looked up on the macro, and the slot is centred on it, rounded to the site grid
+- a band is a pair of rows, counted into the channel from the first row clear of the macro's 7.56 um pin halo, and even columns take the nearer row and odd columns the farther one, because a scan flip-flop (16.8 um) is wider than the pin pitch (11.24 um)
+- the register takes the orientation of the row segment that holds it and is fixed (``FIRM``)
+
+The script stops with an error when a group matches a different number of registers than its bits, a macro lacks the pin, no row exists for a band, a slot falls outside the rows, or two slots overlap. It writes each register's slot (name, x and y in um) to ``build/flow/3_1_slots.tsv``.
+
+Derivative floorplans
+---------------------
+
+Macros, pins and rows are all found by query, so a moved macro takes its registers with it. To place the slices on a derivative floorplan, change ``flow/floorplan.tcl`` and run ``make slices``, which runs the floorplan, scan and power grid stages again on their new keys and then the script on ``build/flow/2_3_pdn.odb``. ``make place`` continues to the placed database. The script takes R0 as pins facing south and every other orientation as pins facing north. That is right for the R0 north row and the MX south row of this floorplan, and for a south macro turned to R180, which still faces north with its pin order reversed. Where the pin order is reversed, the slots follow the pins and the bits run east to west. A north macro mirrored to MY still faces south but is taken as facing north, and the script stops with no row for band 0, so that test in ``slice_row`` must be extended before such a floorplan. A macro of another size or pin name needs its entries in the slice table changed.
+
+Slot check
+----------
+
+The slots section of ``flow/check_floorplan.tcl`` reads ``build/flow/3_1_slots.tsv`` and measures, for every register, the distance from its origin in the checked database (``CHECK_DB``) to its slot. It passes when no register is missing and the worst distance is at most 5 um, and prints the count, the worst distance and its register. The fault ``slot_shift=6`` moves every slot 6 um east and must fail. On the placed database of the current flow it printed ``PASS slots: 712 registers, worst 0.00 um``, and on run F's global placement the fault printed ``FAIL slots: 712 registers, worst 6.00 um`` (``runs/floorplan_check.rst``).
+
+Reference model and testbench
+=============================
+
+The reference model (``model/kauai_model.py``) gives the outputs that the RTL must match bit for bit. Its own checks and the generation of the bench cases run from the repository root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``python3 model/test_model.py``
+     - the model's directed checks (27 pass)
+   * - ``python3 model/gen_cases.py``
+     - writes ``tests/cases/NAME.script.hex`` and ``NAME.expect.hex`` for each case, or only the cases named
+   * - ``python3 model/gen_cases.py --check``
+     - fails if a committed case differs from what the model gives
+   * - ``signoff run signoff/kauai_dsp.toml --only bench``
+     - the testbench on the RTL in Verilator, one run for each case
+   * - ``signoff run signoff/kauai_dsp.toml --only gatesim``
+     - every run on the synthesized netlist and on the final netlist that the configuration names, from three random starts and from all ones
+   * - ``make ci``
+     - the bench with coverage and mutants, then the flow through global placement
+
+Each case is simulated in the model under five host policies, which must all give the same checked outputs: one lets the program run after every word, one queues every word up to the testbench's next wait, and three stop the program at random points. The testbench plays the script on the ports, checks every output word and flag against the expected list and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - a 128-tap FIR on 42 samples with ``out_ready`` high, and the throughput. The case generator also holds each expected output within 1e-5 of a floating-point FIR of its window, relative to the sum of the terms' magnitudes
+   * - ``arith``
+     - directed and random products and accumulations: zero products, cancellation, the one-place overflow shift, saturation, alignment beyond the mantissa, rounding, overflow and underflow at the store, and the flags
+   * - ``address``
+     - post-increment and modulo wrap, large lengths, reserved addresses, two accesses on one pointer, forwarding, and every pointer swept through its four accesses
+   * - ``conflict``
+     - bank conflicts between the accesses of one operation, which stall the tile
+   * - ``sequencer``
+     - loops, jumps, pause and halt in a long loop, and packets behind a start
+   * - ``packets``
+     - configuration packets while halted and while running, errors, read-back, halt, continue and start
+   * - ``reset_core``
+     - core reset in mid-traffic, with a store held on a full output FIFO, a stream-in waiting and a loader write, and what survives it
+   * - ``reset_fab``
+     - fabric reset in mid-traffic, a result in flight, and packets cut by the reset
+   * - ``backpressure``
+     - back-to-back results, random ``out_ready``, a stalled sink and gaps on the input
+
+We ran the model checks, ``gen_cases.py --check`` (no case differs) and the bench on the RTL (all nine runs passed in 14 s). The gate-level runs need the final database and were not run for these notes.
+
+Throughput and power
+--------------------
+
+The FIR program of the ``workload`` case has four operations: the first product with the loop set up, the accumulate in a loop of 127, the store to the output stream with the jump back, and the jump's delay slot. An output therefore takes 130 issue cycles. The testbench measures it at the port. It opens a window at the ninth output word and closes it at the 38th, with ``in_valid`` and ``out_ready`` held high, and prints ``FIGURE fir128_cycles_per_output`` as the mean spacing of the words in core cycles, rounded. The bench run above gave ``bench_fir128_cycles_per_output=130`` against the specification's 130.
+
+The power check of the sign-off run takes the activity of the same run (the ``[power]`` table of ``signoff/kauai_dsp.toml``, ``workload = "test=workload"``) over the whole run.
 
 Hand-off views
 ==============
 
-``make views`` writes the GDS, the LEF abstract, slow- and fast-corner Liberty timing models, the final netlist, the SPEF of each corner and the SDC of each mode under ``build/views/``. The slice placement script (``flow/slices.tcl``) places the accumulators, multiplier pipeline registers, pointer registers and read capture registers by name and is part of the hand-off.
+``make views`` writes the GDS, the LEF abstract, slow- and fast-corner Liberty timing models, the final netlist, the SPEF of each corner and the SDC of each mode under ``build/views/``. The Liberty models are of the functional mode, written with the block's clock tree propagated, and keep ``VDD`` and ``VSS`` as input pins with no arcs. ``make views-check`` reads them back (section Timing at the ports).
 
 Netlist checks
 ==============
@@ -108,16 +435,16 @@ The faults are made in the netlist that is simulated, while the expected lengths
 
    * - Fault
      - Change
-     - First failure
+     - First failure on the current placed database
    * - ``cut``
      - SCD of the 201st flip-flop of chain 3 left open
-     - ``scan_out[3]`` unknown from cycle 458
+     - ``scan_out[3]`` unknown from cycle 504
    * - ``skip``
      - the 101st flip-flop of chain 5 bypassed
-     - ``scan_out[5]`` wrong from cycle 464
+     - ``scan_out[5]`` wrong from cycle 509
    * - ``swap``
      - the loads of ``scan_in[0]`` and ``scan_in[1]`` exchanged
-     - ``scan_out[0]`` wrong from cycle 482
+     - ``scan_out[0]`` wrong from cycle 528
 
 X check
 -------
@@ -129,7 +456,7 @@ X check
 Results on the placed database
 ------------------------------
 
-We ran both checks and both fault sets on ``build/flow/3_7_place.odb``, which holds 34,031 instances and 3,379 scan flip-flops.
+We ran both checks and both fault sets on a copy of ``build/flow/3_7_place.odb`` of the current flow, which holds 30,843 instances and 3,651 scan flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -139,35 +466,10 @@ We ran both checks and both fault sets on ``build/flow/3_7_place.odb``, which ho
      - Flip-flops
      - Bits compared
      - Result
-   * - 0
+   * - 0 to 5
      - ``clk_core``
-     - 458
-     - 492
-     - pass
-   * - 1
-     - ``clk_core``
-     - 459
-     - 491
-     - pass
-   * - 2
-     - ``clk_core``
-     - 459
-     - 491
-     - pass
-   * - 3
-     - ``clk_core``
-     - 458
-     - 492
-     - pass
-   * - 4
-     - ``clk_core``
-     - 459
-     - 491
-     - pass
-   * - 5
-     - ``clk_core``
-     - 459
-     - 491
+     - 504 each
+     - 536 each
      - pass
    * - 6
      - ``clk_fab``
@@ -180,23 +482,7 @@ We ran both checks and both fault sets on ``build/flow/3_7_place.odb``, which ho
      - 346
      - pass
 
-No chain has an inverter on it. The X check passed with no unknown sample in 599 core and 249 fabric samples, and after 600 core cycles the outputs read ``st_halted`` 1, ``st_pc`` 0, ``in_ready`` 1 and every other control output 0. Every fault failed as expected, ``reset_cut`` with ``st_running`` unknown at the first sample and the short reset with every control output unknown to the end.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result
-     - Time
-   * - ``check-scan-shift``
-     - pass
-     - 33 s
-   * - ``check-x``
-     - pass
-     - 8 s
-   * - ``check-netlist-faults`` (``-j2``)
-     - every fault caught
-     - 1 min 25 s
+No chain has an inverter on it. The X check passed with no unknown sample in 599 core and 249 fabric samples, and after 600 core cycles the outputs read ``st_halted`` 1, ``st_pc`` 0, ``in_ready`` 1 and every other control output 0. Every fault failed as expected, ``reset_cut`` with ``st_running`` unknown at the first sample and the short reset with ``st_running`` unknown from the start. ``check-netlist`` took 33 s.
 
 Limits
 ------
