@@ -162,7 +162,11 @@ The specification allows a static drop of 3% on each rail. The drop inside this 
 Test
 ====
 
-Full scan uses eight chains of nearly equal length, stitched by location. The chains on ``clk_fab`` hold only fabric-domain flip-flops, so no chain crosses a domain, and no chain ends on the first stage of a synchronizer. The scan ports are in the RTL with ``scan_out`` tied low, and scan is inserted after synthesis.
+Full scan uses eight chains, and no chain crosses a clock domain, because a chain that did would shift across an asynchronous boundary. The frozen RTL has 3,651 flip-flops, 3,024 on ``clk_core`` and 627 on ``clk_fab``, so the chains are split by domain: six core chains of 504 flip-flops (chains 0 to 5) and two fabric chains of 313 and 314 (chains 6 and 7). Within a domain the chains differ in length by at most one flip-flop.
+
+The longest chain sets the shift time. Six and two chains give a longest chain of 504, where seven and one would give 627 and five and three 605. At the 40 ns shift period a pattern therefore takes 504 shift cycles, about 20 us, to load.
+
+Chains are stitched by location after a first placement, and no chain ends on the first stage of a synchronizer. The constraints of both modes put ``scan_in`` and ``scan_out`` of chains 0 to 5 on ``clk_core`` and of chains 6 and 7 on ``clk_fab``. The scan ports are in the RTL with ``scan_out`` tied low, and scan is inserted after synthesis.
 
 Timing budgets
 ==============

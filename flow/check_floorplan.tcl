@@ -19,6 +19,7 @@ set targets [dict create \
     max_signal_layer Metal5 \
     supply_pin_layer TopMetal1 \
     chains 8 \
+    chain_spread 1 \
     slot_tolerance 5.0 \
     slot_shift 0.0]
 if {[info exists ::env(CHECK_DB)]} {
@@ -298,7 +299,9 @@ run_check routing-layers {
 # SCAN
 # Every flip-flop must be a scan flip-flop. Once the chains are stitched, each
 # scan input leads through the scan data pins to its own scan output, and no
-# chain ends on the first stage of a synchronizer.
+# chain ends on the first stage of a synchronizer. Every chain stays in one
+# clock domain, and the chains of a domain differ in length by at most the
+# spread.
 # The next link of a chain from a net: the scan data pin or the scan output
 # port that the net reaches directly or through buffers.
 proc next_on_chain {net} {
@@ -327,6 +330,36 @@ proc next_on_chain {net} {
     return {}
 }
 
+# The clock port of a flip-flop, traced back from its clock pin through clock
+# gates (their CLK pin) and through buffers and inverters of the clock tree.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set inputs [lmap iterm [$driver getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            return "[[$driver getMaster] getName] [$driver getName]"
+        }
+    }
+    return "no port"
+}
+
 run_check scan {
     set plain {}
     set flops 0
@@ -345,15 +378,17 @@ run_check scan {
         set length 0
         set end ""
         set last ""
+        set clocks {}
         while {$end eq "" && $net ne "" && $net ne "NULL" && $length <= 100000} {
             lassign [next_on_chain $net] inst net end
             if {$inst ne ""} {
                 incr length
                 set last $inst
+                dict incr clocks [clock_port $inst]
             }
         }
         if {$length > 0} {
-            lappend chains [list [$bterm getName] $end $length [$last getName]]
+            lappend chains [list [$bterm getName] $end $length [$last getName] $clocks]
         }
     }
     if {[llength $plain]} {
@@ -370,8 +405,36 @@ run_check scan {
         }]
         set lengths [lmap chain $chains {lindex $chain 2}]
         set stitched [tcl::mathop::+ {*}$lengths]
-        verdict scan [expr {[llength $chains] == [dict get $targets chains] && [llength $broken] == 0 && $stitched == $flops}] \
-            "[llength $chains] chains of $lengths flip-flops ($stitched of $flops), [llength $broken] not ending on their own scan output or ending on a synchronizer's first stage"
+        set problems {}
+        if {[llength $chains] != [dict get $targets chains]} {
+            lappend problems "[llength $chains] chains where [dict get $targets chains] are planned"
+        }
+        if {[llength $broken]} {
+            lappend problems "[join $broken {, }] not ending on their own scan output or ending on a synchronizer's first stage"
+        }
+        if {$stitched != $flops} {
+            lappend problems "$stitched of $flops scan flip-flops on a chain"
+        }
+
+        # Chain lengths by clock domain
+        set domains {}
+        foreach chain $chains {
+            lassign $chain start end length last clocks
+            if {[dict size $clocks] != 1} {
+                lappend problems "$start mixes [join [lmap {clock count} $clocks {format "%d on %s" $count $clock}] {, }]"
+                continue
+            }
+            dict lappend domains [lindex [dict keys $clocks] 0] $length
+        }
+        set summary [lmap {clock lengths} $domains {
+            set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+            if {$spread > [dict get $targets chain_spread]} {
+                lappend problems "the $clock chains differ by $spread (at most [dict get $targets chain_spread])"
+            }
+            format "%s %s" $clock [join $lengths {, }]
+        }]
+        verdict scan [expr {[llength $problems] == 0}] \
+            "[llength $chains] chains ([join $summary {; }]), $stitched of $flops flip-flops[expr {[llength $problems] ? "; [join $problems {; }]" : ""}]"
     }
 }
 
