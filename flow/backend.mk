@@ -9,8 +9,8 @@ FILL_KEY := $(call key,$(DETAIL_ROUTE_KEY),flow/fill.tcl)
 FINAL_KEY := $(call key,$(FILL_KEY),flow/final.tcl flow/scale_spef.py)
 ECO_KEY := $(call key,$(FINAL_KEY),flow/eco.tcl)
 ECO_FINAL_KEY := $(call key,$(ECO_KEY),flow/eco_final.tcl)
-GDS_KEY := $(call key,$(FINAL_KEY),flow/gds.py)
-VIEWS_KEY := $(call key,$(FINAL_KEY),flow/views.tcl constraints/kauai_dsp_func.sdc constraints/kauai_dsp_shift.sdc)
+GDS_KEY := $(call key,$(ECO_FINAL_KEY),flow/gds.py)
+VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_func.sdc constraints/kauai_dsp_shift.sdc)
 
 VIEWS := build/views
 
@@ -41,11 +41,9 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/fill-$(FILL_KEY)
 	$(call stage,final,6_final)
 
 # ECO
-# Cell sizes are repaired on the routed database against sign-off's corner
-# parasitics, and only the nets that the repair touched are routed again.
-# The stage stands apart from the hand-off chain: its detailed route rewrote
-# the clock trunks and left 24 of them open, so GDS and views still come from
-# the final stage.
+# The last misses are repaired on the routed database against sign-off's
+# corner parasitics, and only the nets that the repair touched are routed
+# again, with the clock trunk. GDS, the views and sign-off take its result.
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	$(call stage,eco,7_eco)
 
@@ -55,11 +53,11 @@ $(STAMPS)/eco_final-$(ECO_FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 
 # GDS
 gds: $(STAMPS)/gds-$(GDS_KEY)
-$(STAMPS)/gds-$(GDS_KEY): $(STAMPS)/final-$(FINAL_KEY)
+$(STAMPS)/gds-$(GDS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 	@mkdir -p $(LOGS) $(STAMPS)
 	@rm -f $(STAMPS)/gds-*
 	@echo "gds: flow/gds.py > $(LOGS)/6_gds.log"
-	@klayout -b -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$(BUILD)/6_final.gds \
+	@klayout -b -r flow/gds.py -rd def_file=$(BUILD)/7_final.def -rd gds_file=$(BUILD)/7_final.gds \
 		> $(LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
 	@touch $@
 
@@ -67,13 +65,14 @@ $(STAMPS)/gds-$(GDS_KEY): $(STAMPS)/final-$(FINAL_KEY)
 # GDS, LEF, slow and fast Liberty, netlist, SPEF and the constraints of both
 # modes, gathered in one folder.
 views: $(STAMPS)/views-$(VIEWS_KEY) $(STAMPS)/gds-$(GDS_KEY)
-	cp $(BUILD)/6_final.gds $(VIEWS)/kauai_dsp.gds
+	cp $(BUILD)/7_final.gds $(VIEWS)/kauai_dsp.gds
 
-$(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/final-$(FINAL_KEY)
+$(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 	@mkdir -p $(LOGS) $(STAMPS) $(VIEWS)
 	@rm -f $(STAMPS)/views-*
-	cp $(BUILD)/6_final.v $(VIEWS)/kauai_dsp.v
-	cp $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(VIEWS)/
+	cp $(BUILD)/7_final.v $(VIEWS)/kauai_dsp.v
+	cp $(BUILD)/7_final_slow.spef $(VIEWS)/kauai_dsp_slow.spef
+	cp $(BUILD)/7_final_fast.spef $(VIEWS)/kauai_dsp_fast.spef
 	cp constraints/kauai_dsp_func.sdc constraints/kauai_dsp_shift.sdc $(VIEWS)/
 	@for corner in slow fast; do \
 		echo "views: flow/views.tcl ($$corner) > $(LOGS)/6_views_$$corner.log"; \
@@ -83,11 +82,11 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	@touch $@
 
 # SIGN-OFF
-# The whole run of the command takes most of an hour. Our own checks follow
+# Sign-off reads the database after the ECO. The whole run of the command takes most of an hour. Our own checks follow
 # on the final database: floorplan, scan and slot targets, the scan shift
 # through every chain and the four-state reset check. Misses stand in
 # signoff/pending.
 signoff: gds views
 	signoff run signoff/kauai_dsp.toml --out build/signoff/kauai_dsp
-	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/check_floorplan.tcl
-	$(MAKE) --no-print-directory check-netlist NETCHECK_DB=$(BUILD)/6_final.odb
+	CHECK_DB=$(BUILD)/7_final.odb $(OPENROAD) flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-netlist NETCHECK_DB=$(BUILD)/7_final.odb

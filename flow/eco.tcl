@@ -6,21 +6,6 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
-# PARASITICS
-# The final stage's extraction is nominal. Sign-off times the slow corner
-# with 1.12 times its capacitance and the fast corner with 0.88 times, so the
-# repair reads the same scaled parasitics. Extraction is not run here because
-# it drops the router's patches from the wires.
-exec python3 flow/scale_spef.py $build_dir/6_final.spef $build_dir/7_eco_slow.spef 1.12
-exec python3 flow/scale_spef.py $build_dir/6_final.spef $build_dir/7_eco_fast.spef 0.88
-read_spef -corner slow $build_dir/7_eco_slow.spef
-read_spef -corner fast $build_dir/7_eco_fast.spef
-
-report_tns
-report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
 # NET SNAPSHOT
 # Each net is keyed by its pins and their cells' places, so that a net the
 # repair touches can be found afterwards and rerouted.
@@ -39,66 +24,93 @@ proc net_keys {block} {
     return $keys
 }
 
+# PARASITICS
+# Untouched nets keep the final stage's extraction, scaled as sign-off
+# scales it: 1.12 times the capacitance at the slow corner and 0.88 times at
+# the fast one. Extraction is not run here because it drops the router's
+# patches from the wires. Nets that the repair adds or changes are estimated
+# from placement, with the wire capacitance fitted at global route. An
+# estimate from the global routes cannot serve, because those routes do not
+# reach the antenna diodes and the repair stops on such nets (RSZ-0074).
+set wire_capacitance 2.04e-4
+set_wire_rc -signal -corner slow -resistance 2.07259e-3 -capacitance [expr {$wire_capacitance * 1.12}]
+set_wire_rc -signal -corner fast -resistance 2.07259e-3 -capacitance [expr {$wire_capacitance * 0.88}]
 remove_fillers
 set before [net_keys $block]
 
-# REPAIR
-# Setup first, then hold, each with a small margin, timed on the scaled
-# parasitics. Only cell sizes change: the antenna diodes added after global
-# routing leave some nets without a usable route tree, so buffering fails
-# there (RSZ-0074). repair_design is left out because, with no estimate of
-# the routed wires, it sizes by wire-load models, and a first ECO run that
-# used it broke slew and fanout limits on nets that had met them. Resized
-# cells are legalized into the gaps that the fill left.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03
+estimate_parasitics -placement
+exec python3 flow/scale_spef.py $build_dir/6_final.spef $build_dir/7_eco_slow.spef 1.12
+exec python3 flow/scale_spef.py $build_dir/6_final.spef $build_dir/7_eco_fast.spef 0.88
+read_spef -corner slow $build_dir/7_eco_slow.spef
+read_spef -corner fast $build_dir/7_eco_fast.spef
+
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CLOCK TRUNK
+# The trunk nets carry the double-width rule. Their cells keep their places
+# and the nets themselves are left out of the repair.
+set trunk {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend trunk $net
+    }
+}
+set_dont_touch [lmap net $trunk {get_nets [$net getName]}]
+puts "ECO: [llength $trunk] clock trunk nets"
+
+# REPAIR
+# Slew, capacitance and fanout first, then setup and hold. The repair judges
+# slew at the driver and sign-off at the loads, and on the long nets into
+# SRAM data pins the wire adds up to 35%, hence the slew margin.
+repair_design -slew_margin 40 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # LEGALIZATION
-# The cells on the clock trunks keep their places, so that the trunks keep
-# their double-width wires. Other cells may move to make room for the
-# resized ones.
+# The cells on the clock trunk are locked while the new and resized cells are
+# legalized into the gaps that the fill left.
 set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set on_trunk 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-            set on_trunk 1
+foreach net $trunk {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    if {!$on_trunk} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
 }
-puts "ECO: [llength $locked] trunk cells locked"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-report_tns
-report_wns
-report_worst_slack -min
-
 # REROUTE
-# Only the nets whose pins or cells changed lose their wires. Global route
-# finds them new guides and the detailed router connects them.
+# The nets whose pins or cells changed lose their wires, and so do the trunk
+# nets. The detailed router rewrote the double-width trunk wires that it
+# found in place and left some of them open, so the trunk is routed again
+# whole, within its own guides, as in the first detailed route.
 set after [net_keys $block]
 set changed 0
 dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
-    if {[$net getNonDefaultRule] ne "NULL"} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && $net ni $trunk} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     incr changed
 }
 puts "ECO: $changed nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 
 # ANTENNAS

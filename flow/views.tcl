@@ -13,7 +13,7 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_${corner}_${cell_corner}.lib
 foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
     read_liberty $sram_dir/lib/${master}_${corner}_${sram_corner}.lib
 }
-read_db build/flow/6_final.odb
+read_db build/flow/7_final.odb
 
 # CONSTRAINTS
 # The functional mode with a built tree. write_timing_model would count the
@@ -27,7 +27,7 @@ regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 eval $constraints
 
 # The parasitics are read after the constraints, whose port loads they use.
-read_spef build/flow/6_final_${corner}.spef
+read_spef build/flow/7_final_${corner}.spef
 
 # VIEWS
 write_timing_model -library_name kauai_dsp_$corner $views/kauai_dsp_$corner.lib

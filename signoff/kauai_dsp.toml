@@ -11,8 +11,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/synth/kauai_dsp.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$flow/7_final.odb"
+gds = "$flow/7_final.gds"
 
 # POWER
 # Activity comes from the bench's sustained FIR workload.
