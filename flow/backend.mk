@@ -14,7 +14,7 @@ VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_fu
 
 VIEWS := build/views
 
-.PHONY: cts route final eco gds views signoff
+.PHONY: cts route final eco gds views signoff picture-routed
 
 # CLOCK TREE
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/repair_timing-$(REPAIR_TIMING_KEY)
@@ -90,3 +90,9 @@ signoff: gds views
 	signoff run signoff/kauai_dsp.toml --out build/signoff/kauai_dsp
 	CHECK_DB=$(BUILD)/7_final.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-netlist NETCHECK_DB=$(BUILD)/7_final.odb
+
+# ROUTED PICTURE
+# The signal metals and TopMetal1 of the hand-off GDS, drawn by KLayout.
+picture-routed: gds
+	klayout -b -r flow/picture_routed.py -rd gds_file=$(BUILD)/7_final.gds \
+		-rd png_file=runs/kauai_dsp_routed.png > $(LOGS)/picture_routed.log 2>&1

@@ -93,3 +93,74 @@ An open clock is worse than a setup miss, so the ECO stage stays in the flow as 
 - Setup misses by 0.883 ns in the hand-off database. Closing it needs the repair before detailed routing to see sign-off's parasitics (the long nets), and a shorter accumulate loop, which is an RTL change after freeze and needs its own review.
 - An ECO that keeps the clock trunks needs their wires held apart from the router, for example as special nets in a scratch session from the DEF.
 - The slew of ``u_data_ram1.u_macro/A_DIN[11]`` and five outputs over 300 fF come from long nets that the repair at global route saw as short. The ECO cannot buffer nets that carry antenna diodes (RSZ-0074).
+
+ECO in the hand-off chain (runs M1 to M3)
+=========================================
+
+Run L2 rebuilt the flow from a clean build folder with the repair at global
+route on fitted wire capacitances (``wire_parasitics.rst``). Its final stage
+met setup (+0.05 ns) and hold (+0.05 ns) at sign-off's corners and left one
+slew miss, ``u_data_ram2.u_macro/A_DIN[6]`` at 0.607 ns against 0.595 ns.
+The ECO stage now runs on every build, and GDS, the views and sign-off read
+its database (``7_final``). Three changes made that possible.
+
+- Trunk. The trunk nets lose their wires in the ECO along with the changed
+  nets, and the detailed router routes them again whole within their own
+  guides, as in the first detailed route. In K6 the router had rewritten the
+  double-width wires that it found in place and left them open. In M1 the
+  trunk's 85 nets were routed again this way, and sign-off's ``routing``
+  (6 of 6), ``parasitics`` (3 of 3) and ``clocks`` (16 of 16) checks passed
+  on the result.
+- Parasitics of changed nets. The session starts the incremental global
+  route, then estimates every net from placement and reads the scaled
+  extraction over it. Nets that the repair changes are estimated from
+  placement with the wire capacitance fitted at global route, so buffering is
+  allowed again and RSZ-0074 no longer occurs. The first attempt removed the
+  fill after the estimate, which left the estimator with invalid nets and
+  stopped ``repair_design`` (``[ERROR EST-0104] inconsistent parasitics
+  state``). The fill is now removed first.
+- Slew margin. ``repair_design`` judges slew at the net's driver and
+  sign-off at its loads. The driver of ``A_DIN[6]`` (an ``sg13g2_o21ai_1``,
+  230 um from the pin) had 0.45 ns at its output and 0.61 ns at the SRAM pin,
+  so at a 10% margin M1 left the net as it was. With 40% (M3) the repair
+  buffered 101 nets, mostly long nets into SRAM pins, and sized 33 cells.
+
+M2 also took antenna diodes off nets with more than eight loads before the
+repair, because the flow's timer counts diodes in the fanout. The antenna
+repair after the ECO route then crashed (signal 11 in
+``grt::RepairAntennas::setDiodeLoc``), and the step was dropped. Sign-off
+counts diodes as capacitance and not as fanout (its note in run M1), so the
+flow's own fanout report may show a diode-laden net over eight that sign-off
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final stage, sign-off's corners)
+     - L2
+     - M1
+     - M3
+   * - setup WNS, slow corner
+     - +0.05 ns
+     - +0.05 ns
+     - +0.02 ns
+   * - hold WNS, fast corner
+     - +0.05 ns
+     - +0.05 ns
+     - +0.05 ns
+   * - slew pins over
+     - 1
+     - 1
+     - 0
+   * - nets routed again by the ECO
+     -
+     - 99
+     - 625
+   * - detailed route violations at the end
+     - 0
+     - 0
+     - 0
+
+The worst setup path of M3 ends on ``accumulator[2].mantissa[10]`` at
++0.02 ns, and the worst hold endpoints are the program SRAM's data inputs at
++0.05 ns.

@@ -85,6 +85,43 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0
      - 33,413, 532,673 um2, 63.9%
+   * - L2
+     - run L rebuilt from a clean build folder (the same scripts, setup margin 0.3 ns at global route)
+     - final stage
+     - +0.05 ns (final stage, sign-off's corners)
+     - 0
+     - +0.05 ns
+     - 0
+     - 0
+     - 33,404 instances without fill (7 SRAMs, 32 diodes), 64%
+   * - M1
+     - ECO on L2: repair against the extraction, placement estimates for changed nets, clock trunk routed again whole
+     - routed; sign-off ``routing``, ``parasitics``, ``clocks``, ``slack``, ``electrical`` only
+     - +0.053 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0; sign-off's routing and parasitics checks pass on the trunk
+     - one SRAM input at 0.6065 ns against 0.5952 ns
+   * - M2
+     - as M1, slew margin 40%, antenna diodes taken off nets over eight loads
+     - stopped: ``repair_antennas`` crashed (signal 11 in ``RepairAntennas::setDiodeLoc``)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - M3
+     - as M1, slew margin 40%
+     - routed, whole sign-off (``signoff.rst``)
+     - +0.02 ns (final stage)
+     - 0
+     - +0.05 ns
+     - 0
+     - 0
+     - 33,504 instances without fill, 79 buffers added, 33 cells sized, 625 nets routed again
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
-``eco.rst`` (K1 to K6), ``wire_parasitics.rst`` (J, L).
+``eco.rst`` (K1 to K6, M1 to M3), ``wire_parasitics.rst`` (J, L, L2),
+``correlation.rst`` (L2).

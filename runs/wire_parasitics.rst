@@ -85,6 +85,14 @@ The six endpoints that still miss are accumulator mantissa bits. The worst
 path runs from a copy of the accumulate select through a ``sg13g2_nand4_1``
 that drives 97 fF with a 1.74 ns slew, and through an ``sg13g2_xnor2_1`` on
 73 fF. The remaining slew miss is ``u_data_ram1.u_macro/A_DIN[31]`` at
-0.642 ns against 0.595 ns. Both are long nets that the corrected estimate
-still reads short, because the global routes leave out the detours of the
-detailed routes.
+0.642 ns against 0.595 ns. Both are nets that the corrected estimate still
+reads short. The correlation on run L2 (``correlation.rst``) shows that the
+global routes give the lengths right, and that the gap lies in the
+capacitance per micron, which spreads from net to net around the fitted
+value of each layer.
+
+Run L2 rebuilt run L from a clean build folder with the same scripts and a
+setup margin of 0.3 ns. Its final stage read +0.05 ns of setup at sign-off's
+slow corner, where run L had read -0.08 ns, so the two builds are not the same
+database. The ECO stage (``eco.rst``, runs M1 to M3) takes the remaining
+electrical misses.
