@@ -10,6 +10,11 @@ module kauai_dsp_tb;
   localparam int CYCLE_LIMIT = 2000000;     // core cycles
   localparam int QUIET_CYCLES = 64;         // core cycles
   localparam int CLOSE_EDGES = 4;           // clk_fab edges into a reset
+  localparam int SYNC_EDGES = 2;            // reset synchronizer stages
+  localparam int FABRIC_OPEN_FIRST = 6;     // clk_fab edges out of a fabric reset
+  localparam int FABRIC_OPEN_LAST = 7;
+  localparam int CORE_OPEN_FIRST = 8;       // clk_fab edges out of a core reset
+  localparam int CORE_OPEN_LAST = 10;
   localparam real FABRIC_PERIOD = 20.0;
   localparam real FABRIC_OFFSET = 3.1;
   localparam real DRIVE_DELAY = 1.0;
@@ -344,21 +349,73 @@ module kauai_dsp_tb;
     drive_idle();
   endtask
 
+  // RESET TIMING
+  // The kauai-dsp interface (section Resets) closes in_ready within three
+  // clk_fab edges of either reset pin falling. Both pins reach the fabric side
+  // through a two-stage synchronizer (kauai-dsp plan, section Clocks) ahead of
+  // the in_ready register, so in_ready must hold through the second edge and
+  // be low after the third.
+  task automatic check_closing(input string pin);
+    logic ready_before;
+    ready_before = in_ready;
+    for (int edge_count = 1; edge_count <= SYNC_EDGES + 1; edge_count++) begin
+      @(posedge clk_fab);
+      #(DRIVE_DELAY);
+      if (edge_count <= SYNC_EDGES && ready_before === 1'b1 && in_ready !== 1'b1) begin
+        fail($sformatf("in_ready fell at clk_fab edge %0d after %s fell, before its synchronizer", edge_count, pin));
+      end
+      if (edge_count > SYNC_EDGES && in_ready !== 1'b0) begin
+        fail($sformatf("in_ready %b at clk_fab edge %0d after %s fell", in_ready, edge_count, pin));
+      end
+    end
+  endtask
+
+  // The release is counted from the same stage depth. After rst_fab_n rises
+  // the fabric side opens at the third clk_fab edge. The core side of the
+  // input FIFO sees that through two core stages and opens a core cycle later,
+  // and its answer takes two fabric stages and the in_ready register. The
+  // three core cycles span one or two fabric periods by phase, so in_ready
+  // rises at the sixth or seventh edge. After rst_core_n rises the fabric side
+  // first waits for the core logic to leave reset (two core stages, then the
+  // acknowledge through two fabric stages) and opens at the fifth or sixth
+  // edge, so in_ready rises at the eighth to tenth.
+  task automatic check_opening(input string pin, input int first, input int last);
+    int opened;
+    opened = 0;
+    for (int edge_count = 1; edge_count <= last && opened == 0; edge_count++) begin
+      @(posedge clk_fab);
+      #(DRIVE_DELAY);
+      if (in_ready === 1'b1) begin
+        opened = edge_count;
+      end
+    end
+    if (opened == 0) begin
+      fail($sformatf("in_ready still low %0d clk_fab edges after %s rose", last, pin));
+    end else if (opened < first) begin
+      fail($sformatf("in_ready rose at clk_fab edge %0d after %s rose, expected edge %0d to %0d", opened, pin, first, last));
+    end
+  endtask
+
   task automatic pulse_core_reset(input int cycles);
     @(posedge clk_core);
     #(DRIVE_DELAY);
     rst_core_n = 1'b0;
-    repeat (cycles) @(posedge clk_core);
+    fork
+      repeat (cycles) @(posedge clk_core);
+      check_closing("rst_core_n");
+    join
     #(DRIVE_DELAY);
     rst_core_n = 1'b1;
-    align_fabric();
+    check_opening("rst_core_n", CORE_OPEN_FIRST, CORE_OPEN_LAST);
   endtask
 
   task automatic pulse_fabric_reset(input int cycles);
     rst_fab_n = 1'b0;
-    repeat (cycles) @(posedge clk_fab);
+    check_closing("rst_fab_n");
+    repeat (cycles - SYNC_EDGES - 1) @(posedge clk_fab);
     #(DRIVE_DELAY);
     rst_fab_n = 1'b1;
+    check_opening("rst_fab_n", FABRIC_OPEN_FIRST, FABRIC_OPEN_LAST);
   endtask
 
   function automatic logic [4:0] flags_now();
