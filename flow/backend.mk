@@ -82,14 +82,16 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 	@touch $@
 
 # SIGN-OFF
-# Sign-off reads the database after the ECO. The whole run of the command takes most of an hour. Our own checks follow
-# on the final database: floorplan, scan and slot targets, the scan shift
-# through every chain and the four-state reset check. Misses stand in
+# Sign-off reads the database after the ECO, and its whole run takes about an
+# hour, most of it DRC. Our own checks follow on the same database: floorplan,
+# scan and slot targets, the scan shift through every chain, the four-state
+# reset check and the read-back of the views. Misses stand in
 # signoff/pending.
 signoff: gds views
 	signoff run signoff/kauai_dsp.toml --out build/signoff/kauai_dsp
 	CHECK_DB=$(BUILD)/7_final.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-netlist NETCHECK_DB=$(BUILD)/7_final.odb
+	$(MAKE) --no-print-directory views-check
 
 # ROUTED PICTURE
 # The signal metals and TopMetal1 of the hand-off GDS, drawn by KLayout.
