@@ -33,7 +33,9 @@ or has a line it cannot parse, fails.
    * - scan
      - every flip-flop a scan flip-flop, and once stitched, eight chains that
        each end on their own ``scan_out``, none on a synchronizer's first
-       stage, and together hold every scan flip-flop
+       stage, and together hold every scan flip-flop; each chain holds one
+       clock domain, and the chains of a domain differ by at most one
+       flip-flop (``chain_spread``)
    * - slots
      - every register placed by ``flow/slices.tcl`` within 5 um of its slot
 
@@ -50,6 +52,8 @@ placement of run F it printed:
    fault max_signal_layer=Metal4: FAIL routing-layers: the flow routes signals on Metal2-Metal5
    fault database=build/flow/2_1_floorplan.odb: FAIL scan: 3651 flip-flops without scan, such as u_datapath.m_tag\[0\]$_DFF_P_
    fault slot_shift=6: FAIL slots: 712 registers, worst 6.00 um (u_datapath.u_bank_steer.capture\[0\]$_DFF_P_)
+   fault chain_spread=0: FAIL scan: 8 chains (clk_core 504, 504, 504, 504, 504, 504; clk_fab 313, 314), 3651 of 3651 flip-flops; the clk_fab chains differ by 1 (at most 0)
    fault database=build/flow/missing.odb: FAIL database: build/flow/missing.odb does not exist
 
-The same check on the unchanged database passes every item.
+The ``chain_spread`` fault was added later and run on run L2's global
+placement. The same check on the unchanged database passes every item.
