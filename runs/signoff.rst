@@ -60,3 +60,51 @@ Notes of the command that limit what was checked:
 - Crossings did not search the shift mode.
 - Power activity comes from a run without cell delays, so glitch power is
   left out.
+
+Worst paths
+===========
+
+The worst setup path is the accumulate loop, from an accumulator exponent
+through the exponent compare, the alignment shift, the adder and the result
+select into a mantissa bit, 42 cells in one cycle. An excerpt of sign-off's
+``timing/func/slow_1p08V_125C/setup.rpt`` (every fourth cell shown, cap in fF,
+slew, delay and time in ns):
+
+::
+
+   Fanout       Cap      Slew     Delay      Time   Description
+                       0.0500    0.0014    2.2881 ^ u_datapath.u_accumulator.accumulator[3].exponent[3]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+        3   29.7786    0.1699    0.4539    2.7420 v u_datapath.u_accumulator.accumulator[3].exponent[3]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        2   15.8235    0.2837    0.2721    4.6867 ^ _29717_/Y (sg13g2_o21ai_1)
+        2   18.8810    0.3261    0.2778    8.6694 v _30979_/Y (sg13g2_nand3_1)
+        7   47.9320    0.0525    0.1643    9.1171 v place11829/X (sg13g2_buf_8)
+        4   26.2973    0.0493    0.2025    9.7724 ^ place11788/X (sg13g2_buf_8)
+                       0.0493    0.0022    9.7746 ^ u_datapath.u_accumulator.accumulator[2].mantissa[10]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                           0.0182   slack (MET)
+
+The loop met the period without a change of RTL or placement. Its worst
+figure went from -0.082 ns in run L, where a ``sg13g2_nand4_1`` drove 97 fF
+at a 1.74 ns slew, to +0.018 ns here. The largest load on the path is now
+48 fF, on a ``sg13g2_buf_8``.
+
+The path of run I's worst miss, from the operation register at the program
+SRAM into the address unit, was timed again on the final database with the
+scaled extraction (``report_checks -to z_address[11]``, flow constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run I
+     - Run M3
+   * - slack to ``z_address[11]``
+     - -0.883 ns
+     - +0.13 ns (from ``operation[32]``), +0.21 ns (from ``operation[33]``)
+   * - operation register's Q pin
+     - ``sg13g2_sdfrbpq_1``, 0.197 pF at 1.242 ns
+     - ``sg13g2_sdfrbpq_2``, 0.17 pF at 0.46 ns, then a ``sg13g2_buf_4`` on 0.23 pF
+
+The repair at global route sized the register up and buffered the field net
+once its estimate carried the fitted Metal5 capacitance
+(``wire_parasitics.rst``). The field register was not copied, and the D-stage
+logic was not moved.
