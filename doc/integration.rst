@@ -64,12 +64,12 @@ The block has one supply, ``VDD`` at 1.2 V nominal, and one ground, ``VSS``. The
      - 2.2 um
      - x = 23.68 + 75.6 k um, k = 0 to 30
 
-The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 35.8 mW on the FIR workload in the sign-off run of run I, about 30 mA at 1.2 V.
+The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 35.96 mW on the FIR workload in the sign-off run of run M3, about 30 mA at 1.2 V.
 
 Static IR drop
 --------------
 
-The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.09% on each rail in run I.
+The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.092% (1.10 mV) in run M3.
 
 The chip adds the drop of its own grid from its supply pads to the straps. If the chip allows D% from pad to cell, its grid down to the block's pins may use D% less the 3%, whatever the block measured. The block's figure assumes every strap is fed, so the chip must connect all 31 straps of each net.
 
@@ -213,7 +213,7 @@ This table is to be filled from ``make views-check`` on the views of the release
      - release run
      - release run
 
-The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The whole block met hold at the fast corner by +0.050 ns in the sign-off run of run L.
+The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The whole block met hold at the fast corner by +0.050 ns in the sign-off run of run M3.
 
 Fault runs
 ----------
@@ -228,7 +228,7 @@ We tested the check on views of our own, which are not the hand-off views. A cop
 Antenna data at the pins
 ========================
 
-The LEF abstract that ``write_abstract_lef`` writes carries no antenna data (checked on the test views above): no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL``. The block's own antenna check covers its wires only, so the chip's router sees the block's input pins as carrying no gate and will not protect its own wires to them. Inside the block every signal pin connects to exactly one cell pin next to the pin. In a copy of the placed database taken through copies of the clock tree and repair stages, an input drives a buffer (``sg13g2_buf_1`` to ``sg13g2_buf_16``) or a hold delay cell (``sg13g2_dlygate4sd3_1``), and every output is driven by an ``sg13g2_buf_4``. The smallest gate behind an input is then 0.1092 um2 on Metal1 (the kit's LEF for ``sg13g2_dlygate4sd3_1``). The chip should check its wires to the input pins against that gate area, or give each such net a diode near the pin. The cell behind a pin can change with every repair, so the release database must be read again.
+The LEF abstract that ``write_abstract_lef`` writes carries no antenna data: no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL``. The block's own antenna check covers its wires only, so the chip's router sees the block's input pins as carrying no gate and will not protect its own wires to them. In the final database of run M3 each input pin drives one cell next to the pin, and 10 of them also carry an antenna diode (``sg13g2_antennanp``) that the block's repair placed there. The cells behind the inputs are ``sg13g2_dlygate4sd3_1`` hold delay cells (19 pins) and buffers from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` (31 pins), and every output is driven by an ``sg13g2_buf_4``. The smallest gate behind an input is 0.1092 um2 on Metal1 (the kit's LEF for ``sg13g2_dlygate4sd3_1``). The chip should check its wires to the input pins against that gate area, or give each such net a diode near the pin. The cell behind a pin can change with every repair, so these figures hold for the release database only.
 
 Scan
 ====
