@@ -387,7 +387,27 @@ The power check of the sign-off run takes the activity of the same run (the ``[p
 Hand-off views
 ==============
 
-``make views`` writes the GDS, the LEF abstract, slow- and fast-corner Liberty timing models, the final netlist, the SPEF of each corner and the SDC of each mode under ``build/views/``. The Liberty models are of the functional mode, written with the block's clock tree propagated, and keep ``VDD`` and ``VSS`` as input pins with no arcs. ``make views-check`` reads them back (section Timing at the ports).
+``make views`` writes the views below under ``build/views/``, all from the database after the ECO stage (``build/flow/7_final.odb``). The Liberty models are of the functional mode, written with the block's clock tree propagated, each in a session of its own corner and without the constraints' driving cell, and keep ``VDD`` and ``VSS`` as input pins with no arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``kauai_dsp.gds``
+     - layout
+   * - ``kauai_dsp.lef``
+     - abstract, pins and obstructions
+   * - ``kauai_dsp_slow.lib``, ``kauai_dsp_fast.lib``
+     - timing models at the slow and fast corners
+   * - ``kauai_dsp.v``, ``kauai_dsp_power.v``
+     - final netlist without and with supply pins, fill left out
+   * - ``kauai_dsp_slow.spef``, ``kauai_dsp_fast.spef``
+     - extraction with the capacitance scaled by 1.12 and 0.88, as sign-off scales it
+   * - ``kauai_dsp_func.sdc``, ``kauai_dsp_shift.sdc``
+     - constraints of the two modes
+
+``make views-check`` reads them back (section Timing at the ports).
 
 Netlist checks
 ==============

@@ -33,4 +33,6 @@ read_spef build/flow/7_final_${corner}.spef
 write_timing_model -library_name kauai_dsp_$corner $views/kauai_dsp_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/kauai_dsp.lef
+    write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+        $views/kauai_dsp_power.v
 }
