@@ -1,0 +1,42 @@
+==========================
+Slot placement, release run
+==========================
+
+``flow/slices.tcl`` fixed 712 registers in the release build, each in a slot
+derived from the SRAM data pin that it serves. Its log
+(``build/flow/logs/3_1_slices.log``):
+
+::
+
+   data0_capture: 32 registers under u_data_ram0.u_macro
+   data1_capture: 32 registers under u_data_ram1.u_macro
+   data2_capture: 32 registers under u_data_ram2.u_macro
+   data3_capture: 32 registers under u_data_ram3.u_macro
+   coef0_capture: 32 registers under u_coef_ram0.u_macro
+   coef1_capture: 32 registers under u_coef_ram1.u_macro
+   operation: 64 registers under u_prog_ram.u_macro
+   product_mantissa: 32 registers under u_coef_ram0.u_macro
+   product_exponent: 8 registers under u_coef_ram1.u_macro
+   pointers: 256 registers under u_prog_ram.u_macro
+   accumulator0_mantissa: 32 registers under u_coef_ram0.u_macro
+   accumulator0_exponent: 8 registers under u_coef_ram1.u_macro
+   ...
+   accumulator3_exponent: 8 registers under u_coef_ram1.u_macro
+   slices: 712 registers fixed
+
+The slots go to ``build/flow/3_1_slots.tsv``, one register a line with its
+slot's origin in microns:
+
+::
+
+   {u_datapath.u_bank_steer.capture\[0\]$_DFF_P_} 160.8 211.68
+   {u_datapath.u_bank_steer.capture\[10\]$_DFF_P_} 273.12 211.68
+   {u_datapath.u_bank_steer.capture\[11\]$_DFF_P_} 284.16 215.46
+
+The floorplan check measured every register against its slot on the final
+database of the release run (``build/flow/7_final.odb``):
+
+::
+
+   PASS scan: 8 chains (clk_core 504, 504, 504, 504, 504, 504; clk_fab 313, 314), 3651 of 3651 flip-flops
+   PASS slots: 712 registers, worst 0.00 um
