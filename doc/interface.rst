@@ -379,8 +379,8 @@ Store
 A store converts accumulator (E, M) to binary32 with round to nearest, ties to even.
 
 1. If M = 0 the result is +0 (0x00000000).
-2. Otherwise the sign is that of M, and the magnitude |M| (up to 2^31) has its leading one at bit position k. The biased exponent is Er = E + k - 29.
-3. The significand is the 24 bits of |M| from bit k down. Bits below them round it to nearest even. If rounding carries out, the significand becomes 1.0 and Er is increased by one.
+2. Otherwise the sign is that of M, and the magnitude ``|M|`` (up to 2^31) has its leading one at bit position k. The biased exponent is Er = E + k - 29.
+3. The significand is the 24 bits of ``|M|`` from bit k down. Bits below them round it to nearest even. If rounding carries out, the significand becomes 1.0 and Er is increased by one.
 4. If Er >= 255 the result is the largest finite magnitude with the sign (0x7F7FFFFF or 0xFF7FFFFF), and ``st_overflow`` is set. If Er <= 0 the result is +0.
 
 A store to memory writes the word at the Z address. A store to the output stream pushes it into the output FIFO, and a store with both does both. When the output FIFO is full, the whole tile holds until space appears.

@@ -1,6 +1,6 @@
-==========================
+===========================
 Slot placement, release run
-==========================
+===========================
 
 ``flow/slices.tcl`` fixed 712 registers in the release build, each in a slot
 derived from the SRAM data pin that it serves. Its log
