@@ -183,7 +183,7 @@ The scan groups use the 40 ns shift period. The views are written in the functio
 Port figures of the release views
 ---------------------------------
 
-This table is to be filled from ``make views-check`` on the views of the release run. No release views have been checked yet, and no figure below may be taken from another run.
+Margins in ns that ``make views-check`` printed on the views of the release run (commit 27fd0d2), the smaller of the two groups where a row names both domains:
 
 .. list-table::
    :header-rows: 1
@@ -194,26 +194,30 @@ This table is to be filled from ``make views-check`` on the views of the release
      - Fast corner margin
    * - stream inputs
      - setup, hold
-     - release run
-     - release run
+     - 6.416, 0.305
+     - 8.974, 0.102
    * - stream outputs
      - clock to output, latest and earliest
-     - release run
-     - release run
+     - 10.068, 0.381
+     - 10.929, 0.124
    * - status outputs
      - clock to output, latest and earliest
-     - release run
-     - release run
-   * - scan in and out, both domains
-     - as above
-     - release run
-     - release run
+     - 2.190, 1.066
+     - 3.235, 0.387
+   * - scan in, both domains
+     - setup, hold
+     - 28.467, 0.305
+     - 29.058, 0.115
+   * - scan out, both domains
+     - clock to output, latest and earliest
+     - 25.919, 1.454
+     - 28.419, 0.526
    * - clock insertion
-     - shortest and longest, both clocks
-     - release run
-     - release run
+     - shortest and longest
+     - ``clk_core`` 1.332 to 2.039, ``clk_fab`` 1.241 to 1.444
+     - ``clk_core`` 0.616 to 0.904, ``clk_fab`` 0.587 to 0.694
 
-The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The whole block met hold at the fast corner by +0.050 ns in the sign-off run of run M3.
+The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The smallest port hold margin is 0.102 ns, on ``in_data[26]`` at the fast corner. The whole block met hold at the fast corner by +0.050 ns in the sign-off run of run M3 and of the release run.
 
 Fault runs
 ----------

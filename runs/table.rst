@@ -121,7 +121,25 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0
      - 33,504 instances without fill, 79 buffers added, 33 cells sized, 625 nets routed again
+   * - R1
+     - a clean clone, ``make gds views`` from an empty build folder at a45ea92, then ``make signoff`` at 59bb513 (no stage input changed between the two)
+     - whole sign-off and own checks, SIGNOFF PASS; ``lock`` not compared, as the clone had no copy of the locked files beside it
+     - +0.018 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 33,497 placed cells, 534,069 um2, 63.9%
+   * - R2
+     - the release run: R1's clone moved beside the locked files, ``make signoff`` at 27fd0d2 (the views gain the netlist with supply pins, the flow stages are current)
+     - whole sign-off and own checks, SIGNOFF PASS, every figure equal to M3's; ``signoff run --release`` after it
+     - +0.018 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 33,497 placed cells, 534,069 um2, 63.9%
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2).
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2), ``slots.rst`` (R2).
