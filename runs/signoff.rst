@@ -108,3 +108,30 @@ The repair at global route sized the register up and buffered the field net
 once its estimate carried the fitted Metal5 capacitance
 (``wire_parasitics.rst``). The field register was not copied, and the D-stage
 logic was not moved.
+
+Release runs
+============
+
+Run R1 cloned the repository into an empty build folder and ran
+``make gds views`` at a45ea92, then ``make signoff`` at 59bb513, which found
+every flow stage current. It gave SIGNOFF PASS with the same figures as M3,
+except that ``lock`` was not compared, because the clone had no copy of the
+locked files beside it. The clone was then moved beside them, and run R2 ran
+``make signoff`` at 27fd0d2, which wrote the views again with the netlist
+with supply pins:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 104 s
+   PASS  drc          3 of 3 items passed, 2812 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_fir128_cycles_per_output=130 synth_cells=24556 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.3407e+05 wire_length_um=2.3221e+06 power_mw=35.963 period_ns=8.333 setup_slack_ns=0.018183 hold_slack_ns=0.050089 timed_endpoints=17016 exceptions=16 excepted_endpoints=382 max_delays_ns=8
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   floorplan check: all passed
+   SCAN SHIFT PASS
+   XCHECK PASS
+   views check (slow): all passed
+   views check (fast): all passed
+
+The mutant run of R2 caught 30 of 30 and 20 of 20.

@@ -6,30 +6,35 @@ kauai-dsp is a binary32 multiply-accumulate tile for IHP SG13G2, hardened as one
 
 ## Targets and results
 
-The design is **signed off**: the whole sign-off run on the database after the ECO stage gave SIGNOFF PASS (run M3, `runs/signoff.rst`), and so did the release run from a clean checkout (see Release 1.0). The project's own checks pass on the same database. `signoff/pending` is empty. The figures below come from run M3 at commit a45ea92, whose flow stages the release run rebuilt with the same figures.
+The design is **signed off**: the whole sign-off run on the database after the ECO stage gave SIGNOFF PASS (run M3, `runs/signoff.rst`), and so did the release run from a clean checkout (run R2, see Release 1.0). The project's own checks pass on the same database. `signoff/pending` is empty. The figures below come from the release run at commit 27fd0d2 and equal those of run M3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner with OCV | +0.018 ns | M3 |
-| Hold | every corner | +0.050 ns at the fast corner, +0.125 ns at the slow one | M3 |
-| Clocks | skew at port registers, slew | port skew 0.153 ns, clock slew 57 ps, all 16 items pass | M3 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | M3 |
+| Core clock, setup | 8.333 ns at the slow corner with OCV | +0.018 ns | R2, M3 |
+| Hold | every corner | +0.050 ns at the fast corner, +0.125 ns at the slow one | R2 |
+| Clocks | skew at port registers, slew | port skew 0.153 ns, clock slew 57 ps, all 16 items pass | R2 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | R2 |
 | FIR throughput | at most 130 cycles an output | 130 cycles | bench run `workload` |
-| Size | about 30,000 cells as placed | 30,124 cells after placement, 33,497 on the final database with the clock tree, repair buffers and antenna diodes; 24,556 at synthesis | L2, M3 |
-| Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 63.9% utilization | M3 |
-| Macros | seven SRAMs | seven, 628,422 um2 | M3 |
-| Static IR drop | 3% a rail | 0.092% (1.10 mV), fed over the TopMetal1 pins | M3 |
-| Power | | 35.96 mW on the FIR workload (12.27 mW clock, 9.01 mW SRAMs) | M3 |
-| DRC, LVS, antennas | clean | clean, with the kit's main and extra rules | M3 |
-| Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist | M3, `make check-netlist` |
-| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | M3, `flow/check_floorplan.tcl` |
-| Verification | bench, coverage, mutants | 9 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants | `make ci` |
+| Size | about 30,000 cells as placed | 30,124 cells after placement, 33,497 on the final database with the clock tree, repair buffers and antenna diodes; 24,556 at synthesis | R2 |
+| Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 63.9% utilization | R2 |
+| Macros | seven SRAMs | seven, 628,422 um2 | R2 |
+| Static IR drop | 3% a rail | 0.092% (1.10 mV), fed over the TopMetal1 pins | R2 |
+| Power | | 35.96 mW on the FIR workload (12.27 mW clock, 9.01 mW SRAMs) | R2 |
+| DRC, LVS, antennas | clean | clean, with the kit's main and extra rules | R2 |
+| Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist | R2, `make check-netlist` |
+| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R2, `flow/check_floorplan.tcl` |
+| Verification | bench, coverage, mutants | 9 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants | R2, `make ci` |
 
 The size figure is 12% above the requirements' 30,000. The difference to the placed count is the clock tree's gated branches (694 gate copies and 886 leaf buffers), repair buffers and 53 antenna diodes. No logic was added or removed to reach a size.
 
 ## Release 1.0
 
-Release 1.0 is commit 59bb513. The run and its verdict are given once the release run ends.
+Release 1.0 is commit 27fd0d2. Its run (R2 in `runs/table.rst`) started from a clean clone with an empty build folder: `make gds views` built every stage at a45ea92, and `make signoff` at 27fd0d2 found the flow stages current (no input of theirs changed between the two commits), wrote the views again with the netlist with supply pins, and ran the sign-off command and our own checks.
+
+- `make signoff`: **SIGNOFF PASS** (30 passed, `lock` included; frozen, rebuilt, levels and faults not applicable). Every figure equals run M3's, and the `record` check passed all 16 items against the row of `runs/signoff.csv`, which run M3 wrote with `--record`.
+- Own checks on the same database: floorplan, scan and slot targets, scan shift through all eight chains, the four-state reset check and the read-back of the views at both corners pass.
+- `signoff run signoff/kauai_dsp.toml --release`: RELEASE_VERDICT.
+- Open items: none in `signoff/pending`. The limits of what was checked are listed under Status.
 
 ## RTL freeze
 
