@@ -135,3 +135,15 @@ with supply pins:
    views check (fast): all passed
 
 The mutant run of R2 caught 30 of 30 and 20 of 20.
+
+``signoff run signoff/kauai_dsp.toml --release --out build/signoff/release``
+then ran on R2's build:
+
+::
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  drc          3 of 3 items passed, 993 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The extra rules had passed in the ``make signoff`` run of R2.

@@ -33,7 +33,7 @@ Release 1.0 is commit 27fd0d2. Its run (R2 in `runs/table.rst`) started from a c
 
 - `make signoff`: **SIGNOFF PASS** (30 passed, `lock` included; frozen, rebuilt, levels and faults not applicable). Every figure equals run M3's, and the `record` check passed all 16 items against the row of `runs/signoff.csv`, which run M3 wrote with `--record`.
 - Own checks on the same database: floorplan, scan and slot targets, scan shift through all eight chains, the four-state reset check and the read-back of the views at both corners pass.
-- `signoff run signoff/kauai_dsp.toml --release`: RELEASE_VERDICT.
+- `signoff run signoff/kauai_dsp.toml --release`, run after it on the same build: **SIGNOFF PASS** (30 passed, release bars met, `record` 16 of 16). Its DRC left the kit's extra rules out, as the command does for a release of over 10,000 cells; the `make signoff` run above ran them and passed.
 - Open items: none in `signoff/pending`. The limits of what was checked are listed under Status.
 
 ## RTL freeze
@@ -42,7 +42,7 @@ The RTL is frozen at commit b523b8b (`rtl/` has not changed since). At that comm
 
 ## Status
 
-Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, the ECO stage and GDS, the hand-off views with their read-back, and the netlist checks of scan shift and four-state reset. Setup closed through three changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`).
+Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, the ECO stage and GDS, the hand-off views with their read-back, and the netlist checks of scan shift and four-state reset. Setup closed through two changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`).
 
 Limits of what was checked, as the sign-off command and our scripts report them:
 
