@@ -199,6 +199,10 @@ Size
 
 The plan's estimate is about 19,200 cells at synthesis and about 3,200 flip-flops, which with the clock tree, hold buffers, scan and repair predicts about 23,000 placed cells against the 30,000 of the requirements. ``NUM_POINTERS`` moves about 100 cells a pointer and may be set from 12 to 24. The count at the first synthesis decides it, and the outcome is recorded in ``runs/``. No logic is added to reach a size.
 
+We read "about 30,000 cells as placed" as 27,000 to 33,000 cells on the final routed database, counted as sign-off counts ``placed_cells`` (no macros, fill or decap). The floorplan check judges it on any routed database.
+
+Every flip-flop of the kit has a reset pin, so each flip-flop without a reset has its pin tied high. One tie cell for each tied pin, as ``repair_tie_fanout`` leaves them, would be about one cell in eight. After global placement the tied pins of each polarity are grouped within 40 um squares, at most eight (the library's fanout limit) to one tie cell.
+
 Hierarchy
 =========
 

@@ -14,7 +14,7 @@ VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_fu
 
 VIEWS := build/views
 
-.PHONY: cts route final eco gds views signoff picture-routed
+.PHONY: cts route final eco gds views signoff check-size-faults picture-routed
 
 # CLOCK TREE
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/repair_timing-$(REPAIR_TIMING_KEY)
@@ -92,6 +92,16 @@ signoff: gds views
 	CHECK_DB=$(BUILD)/7_final.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-netlist NETCHECK_DB=$(BUILD)/7_final.odb
 	$(MAKE) --no-print-directory views-check
+
+# The size is judged on a routed database only, so its fault runs on the
+# final one: a target of 25,000 cells must fail.
+check-size-faults: gds
+	@if CHECK_DB=$(BUILD)/7_final.odb CHECK_FAULT=cells=25000 \
+			$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/fault_cells_25000.log 2>&1; then \
+		echo "fault cells=25000 was not caught"; exit 1; \
+	fi
+	@grep -q '^FAIL size' $(LOGS)/fault_cells_25000.log || { echo "fault cells=25000 failed elsewhere"; tail -n 12 $(LOGS)/fault_cells_25000.log; exit 1; }
+	@echo "fault cells=25000: $$(grep -m1 '^FAIL size' $(LOGS)/fault_cells_25000.log)"
 
 # ROUTED PICTURE
 # The signal metals and TopMetal1 of the hand-off GDS, drawn by KLayout.

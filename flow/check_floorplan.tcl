@@ -21,7 +21,9 @@ set targets [dict create \
     chains 8 \
     chain_spread 1 \
     slot_tolerance 5.0 \
-    slot_shift 0.0]
+    slot_shift 0.0 \
+    cells 30000 \
+    cells_tolerance 10.0]
 if {[info exists ::env(CHECK_DB)]} {
     dict set targets database $::env(CHECK_DB)
 }
@@ -472,6 +474,35 @@ run_check slots {
         [format "%d registers, worst %.2f um%s%s" [llength $entries] $worst \
             [expr {$worst_name ne "" ? " ($worst_name)" : ""}] \
             [expr {[llength $missing] ? ", [llength $missing] missing such as [lindex $missing 0]" : ""}]]
+}
+
+# SIZE
+# Placed cells are counted on a routed database, since the clock tree, the
+# repair buffers and the antenna diodes come after placement. Macros, fill
+# and decap cells are not counted, as in sign-off's placed_cells figure.
+run_check size {
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+            incr cells
+        }
+    }
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    set target [dict get $targets cells]
+    set deviation [expr {100.0 * ($cells - $target) / $target}]
+    set detail [format "%d cells, %+.1f%% against %d" $cells $deviation $target]
+    if {$routed} {
+        verdict size [expr {abs($deviation) <= [dict get $targets cells_tolerance]}] $detail
+    } else {
+        puts "SKIP size: $detail, judged on a routed database only"
+    }
 }
 
 if {$failures} {
