@@ -294,7 +294,10 @@ module kauai_dsp_tb;
       input_total = input_total + 1;
       note_progress();
     end
-    if (valid_now === 1'b1 && sink_ready === 1'b1) begin
+    // Until the power-on reset reaches the output register, out_valid holds
+    // whatever the register powered up with, so no word is taken before the
+    // first reset has ended.
+    if (released && valid_now === 1'b1 && sink_ready === 1'b1) begin
       take_word(data_now);
     end
 
