@@ -499,7 +499,7 @@ A program packet is accepted only while the sequencer is halted. Operations that
 Resets
 ======
 
-Each reset must be held low for at least four cycles of the slower clock, with both clocks running. Each reset reaches each clock domain through a synchronizer of that domain, so logic is reset and released only at its own clock edges. In ``scan_mode`` the synchronizers are bypassed.
+Each reset must be held low for at least four cycles of the slower clock, with both clocks running. Each reset reaches each clock domain through a synchronizer of that domain, so logic is reset and released only at its own clock edges. In ``scan_mode`` the synchronizers are bypassed. After power-up every output is undefined until the first reset has reached the register that drives it, and a word shown on the output stream before then is no transfer.
 
 .. list-table::
    :header-rows: 1
