@@ -147,3 +147,126 @@ then ran on R2's build:
    SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The extra rules had passed in the ``make signoff`` run of R2.
+
+Runs N1, N1b and release run R3
+===============================
+
+Run N1 is the flow with the tie cells shared after global placement
+(``tie_cells.rst``), built by ``make gds views`` at 3eab709 from the
+databases of M3 up to scan stitching. Its whole sign-off run, with
+``--record``, failed one check:
+
+::
+
+   FAIL  gatesim      9 of 18 items passed, 206 s
+           fail final/test=arith: fails from seed2: BENCH FAIL arith: output word 0 expected 0x40400000 received 0xc6ec0345 at 33.1 ns
+   SIGNOFF FAIL kauai_dsp (not signed off): 28 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+Every test of the final netlist failed at its second seed, and passed with
+the all-ones start and the other two seeds. The gate-level runs start every
+register at a random value. With this seed ``out_valid`` powered up high,
+and the bench took the output register's contents as word 0 at the second
+``clk_fab`` edge of the power-on reset. The interface specification lets
+``out_valid`` fall up to three ``clk_fab`` edges after ``rst_fab_n`` falls, so
+that word is no transfer, and the RTL runs never saw it because their
+registers start unknown. M3's netlist passed the same seed. We did not look
+at the values its registers started with. The bench now takes no output word before the
+power-on reset has ended (0991145), and the interface specification says that
+outputs are undefined after power-up until the first reset reaches them. With
+the fixed bench, ``--only bench,coverage,mutants,gatesim`` on N1's database
+passed 18 of 18 gate-level items and caught 30 of 30 and 20 of 20 mutants.
+
+Run N1b ran the whole sign-off again on N1's database with the fixed bench
+and ``--record``. It passed every check and wrote the same figures to
+``runs/signoff.csv`` as N1 had.
+
+The release run R3 cloned the repository at 3eab709 into an empty build
+folder beside the locked files, ran ``.ci/run`` with an empty ``HOME``
+(passed) and ``make gds views``, then ``make signoff`` at 3d9978d, which found
+every flow stage and the views current:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  mutants      2 of 2 items passed, 152 s
+   PASS  gatesim      18 of 18 items passed, 211 s
+   PASS  drc          3 of 3 items passed, 2788 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_fir128_cycles_per_output=130 synth_cells=24556 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.0733e+05 wire_length_um=2.3289e+06 power_mw=35.99 period_ns=8.333 setup_slack_ns=0.063528 hold_slack_ns=0.044776 timed_endpoints=17016 exceptions=16 excepted_endpoints=382 max_delays_ns=8
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS size: 29808 cells, -0.6% against 30000
+   floorplan check: all passed
+   SCAN SHIFT PASS
+   XCHECK PASS
+   views check (slow): all passed
+   views check (fast): all passed
+
+Every figure of R3's report equals N1b's, apart from the RTL simulation's
+run time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M3 and R2 (release 1.0)
+     - N1b and R3
+   * - setup, slow corner (func)
+     - +0.018 ns
+     - +0.064 ns
+   * - hold, fast corner (func and shift)
+     - +0.050 ns
+     - +0.045 ns
+   * - hold, slow corner
+     - +0.125 ns
+     - +0.130 ns
+   * - clock skew, port skew, clock slew
+     - 0.388 ns, 0.153 ns, 57 ps
+     - 0.398 ns, 0.156 ns, 52 ps
+   * - placed cells, cell area, utilization
+     - 33,497, 534,069 um2, 63.9%
+     - 29,808, 507,328 um2, 62.5%
+   * - wire length, vias
+     - 2,322,094 um, 236,186
+     - 2,328,888 um, 234,967
+   * - power on the FIR workload
+     - 35.96 mW (12.27 mW clock, 9.01 mW SRAMs)
+     - 35.99 mW (12.27 mW clock, 9.01 mW SRAMs)
+   * - static IR drop
+     - 0.092% (1.10 mV)
+     - 0.091% (1.10 mV)
+   * - mutants
+     - 30 of 30 and 20 of 20 (R2)
+     - 30 of 30 and 20 of 20
+
+The worst setup path of R3 runs from the multiplier's select register
+through the product into the accumulate loop. An excerpt of sign-off's
+``timing/func/slow_1p08V_125C/setup.rpt``, with four of the 35 cell outputs of the
+data path (cap in fF, slew, delay and time in ns):
+
+::
+
+   Startpoint: u_datapath.u_multiplier.c_select_copy[1].select[3]$_DFF_P_
+   Endpoint: u_datapath.u_accumulator.accumulator[2].mantissa[5]$_DFF_P_
+     4   53.3793    0.2850    0.5414    2.7334 v u_datapath.u_multiplier.c_select_copy[1].select[3]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     1   53.9417    0.9907    0.8468    4.0529 v _29775_/Y (sg13g2_nand4_1)
+     3   35.0296    0.1980    0.2269    8.1281 v _30830_/Y (sg13g2_nand2_2)
+     1   47.7835    0.3438    0.4997    9.5212 v _31221_/Y (sg13g2_a21oi_2)
+                    0.0714    0.0012    9.7996 v u_datapath.u_accumulator.accumulator[2].mantissa[5]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                        9.8631   data required time
+                                        0.0635   slack (MET)
+
+The worst hold path at the fast corner is ``in_data[29]`` into
+``u_input_fifo.g_entry[9].word[29]``, +0.045 ns.
+
+``signoff run signoff/kauai_dsp.toml --release --out build/signoff/release``
+then ran on R3's build:
+
+::
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  drc          3 of 3 items passed, 1102 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The extra rules had passed in the ``make signoff`` run of R3.

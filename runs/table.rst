@@ -139,7 +139,34 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0
      - 33,497 placed cells, 534,069 um2, 63.9%
+   * - N1
+     - as M3, tie cells shared after global placement (``tie_cells.rst``), from global placement on, then a whole sign-off run with ``--record``
+     - whole sign-off, SIGNOFF FAIL on ``gatesim`` alone (a bench fault, fixed in 0991145)
+     - +0.064 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 29,808 placed cells, 507,328 um2
+   * - N1b
+     - N1's database, the fixed bench, a second whole sign-off run with ``--record``
+     - whole sign-off, SIGNOFF PASS, the recorded figures unchanged
+     - +0.064 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 29,808 placed cells, 507,328 um2, 62.5%
+   * - R3
+     - the release run of release 1.1: a clean clone beside the locked files, ``.ci/run`` and ``make gds views`` from an empty build folder at 3eab709, then ``make signoff`` at 3d9978d (the flow stages and views current)
+     - whole sign-off and own checks, SIGNOFF PASS, every figure equal to N1b's; ``signoff run --release`` after it
+     - +0.064 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 29,808 placed cells, 507,328 um2, 62.5%
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
-``eco.rst`` (K1 to K6, M1 to M3), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2), ``slots.rst`` (R2).
+``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3), ``slots.rst`` (R2, R3).

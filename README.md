@@ -6,35 +6,37 @@ kauai-dsp is a binary32 multiply-accumulate tile for IHP SG13G2, hardened as one
 
 ## Targets and results
 
-The design is **signed off**: the whole sign-off run on the database after the ECO stage gave SIGNOFF PASS (run M3, `runs/signoff.rst`), and so did the release run from a clean checkout (run R2, see Release 1.0). The project's own checks pass on the same database. `signoff/pending` is empty. The figures below come from the release run at commit 27fd0d2 and equal those of run M3.
+The design is **signed off**: the release run R3 from a clean checkout gave SIGNOFF PASS with `make signoff` at commit 3d9978d, and the project's own checks pass on the same database, the size check included. `signoff/pending` is empty. The figures below come from run R3 and equal those of run N1b, which recorded them (`runs/signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner with OCV | +0.018 ns | R2, M3 |
-| Hold | every corner | +0.050 ns at the fast corner, +0.125 ns at the slow one | R2 |
-| Clocks | skew at port registers, slew | port skew 0.153 ns, clock slew 57 ps, all 16 items pass | R2 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | R2 |
+| Core clock, setup | 8.333 ns at the slow corner with OCV | +0.064 ns | R3, N1b |
+| Hold | every corner | +0.045 ns at the fast corner, +0.130 ns at the slow one | R3 |
+| Clocks | skew at port registers, slew | port skew 0.156 ns, clock slew 52 ps, all 16 items pass | R3 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | R3 |
 | FIR throughput | at most 130 cycles an output | 130 cycles | bench run `workload` |
-| Size | about 30,000 cells as placed | 30,124 cells after placement, 33,497 on the final database with the clock tree, repair buffers and antenna diodes; 24,556 at synthesis | R2 |
-| Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 63.9% utilization | R2 |
-| Macros | seven SRAMs | seven, 628,422 um2 | R2 |
-| Static IR drop | 3% a rail | 0.092% (1.10 mV), fed over the TopMetal1 pins | R2 |
-| Power | | 35.96 mW on the FIR workload (12.27 mW clock, 9.01 mW SRAMs) | R2 |
-| DRC, LVS, antennas | clean | clean, with the kit's main and extra rules | R2 |
-| Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist | R2, `make check-netlist` |
-| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R2, `flow/check_floorplan.tcl` |
-| Verification | bench, coverage, mutants | 9 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants | R2, `make ci` |
+| Size | about 30,000 cells as placed (27,000 to 33,000, `doc/plan.rst`) | 29,808 cells on the final database, -0.6%; 27,124 after placement; 24,556 at synthesis | R3, `flow/check_floorplan.tcl` |
+| Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 62.5% utilization | R3 |
+| Macros | seven SRAMs | seven, 628,422 um2 | R3 |
+| Static IR drop | 3% a rail | 0.091% (1.10 mV), fed over the TopMetal1 pins | R3 |
+| Power | | 35.99 mW on the FIR workload (12.27 mW clock, 9.01 mW SRAMs) | R3 |
+| DRC, LVS, antennas | clean | clean, with the kit's main and extra rules | R3 |
+| Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist | R3, `make check-netlist` |
+| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R3, `flow/check_floorplan.tcl` |
+| Verification | bench, coverage, mutants, gate-level runs | 9 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants, 18 of 18 gate-level items | R3, `make ci` |
 
-The size figure is 12% above the requirements' 30,000. The difference to the placed count is the clock tree's gated branches (694 gate copies and 886 leaf buffers), repair buffers and 53 antenna diodes. No logic was added or removed to reach a size.
+Release 1.0 missed the size target with 33,497 cells (+11.7%). 4,525 of them were tie cells, one for every tied pin, because every flip-flop of the kit has a reset pin. The flow now shares one tie cell among at most eight nearby pins (`runs/tie_cells.rst`). No logic was added or removed to reach a size.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 27fd0d2. Its run (R2 in `runs/table.rst`) started from a clean clone with an empty build folder: `make gds views` built every stage at a45ea92, and `make signoff` at 27fd0d2 found the flow stages current (no input of theirs changed between the two commits), wrote the views again with the netlist with supply pins, and ran the sign-off command and our own checks.
+Release 1.1 is commit 3d9978d. Its run (R3 in `runs/table.rst`) started from a clean clone with an empty build folder: `.ci/run` with an empty `HOME` passed, `make gds views` built every stage at 3eab709, and `make signoff` at 3d9978d found the flow stages and views current (no input of theirs changed between the two commits) and ran the sign-off command and our own checks.
 
-- `make signoff`: **SIGNOFF PASS** (30 passed, `lock` included; frozen, rebuilt, levels and faults not applicable). Every figure equals run M3's, and the `record` check passed all 16 items against the row of `runs/signoff.csv`, which run M3 wrote with `--record`.
-- Own checks on the same database: floorplan, scan and slot targets, scan shift through all eight chains, the four-state reset check and the read-back of the views at both corners pass.
+- `make signoff`: **SIGNOFF PASS** (30 passed, `lock` included; frozen, rebuilt, levels and faults not applicable). Every figure equals run N1b's, and the `record` check passed all 16 items against the row of `runs/signoff.csv`, which runs N1 and N1b wrote with `--record`.
+- Own checks on the same database: floorplan, scan, slot and size targets, scan shift through all eight chains, the four-state reset check and the read-back of the views at both corners pass.
 - `signoff run signoff/kauai_dsp.toml --release`, run after it on the same build: **SIGNOFF PASS** (30 passed, release bars met, `record` 16 of 16). Its DRC left the kit's extra rules out, as the command does for a release of over 10,000 cells; the `make signoff` run above ran them and passed.
 - Open items: none in `signoff/pending`. The limits of what was checked are listed under Status.
+
+Release 1.0 (commit 27fd0d2, run R2) gave SIGNOFF PASS as well, but its final database holds 33,497 placed cells and fails the size check that was added after it. Release 1.1 replaces it.
 
 ## RTL freeze
 
@@ -42,15 +44,17 @@ The RTL is frozen at commit b523b8b (`rtl/` has not changed since). At that comm
 
 ## Status
 
-Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, the ECO stage and GDS, the hand-off views with their read-back, and the netlist checks of scan shift and four-state reset. Setup closed through two changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`).
+Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, the ECO stage and GDS, the hand-off views with their read-back, the netlist checks of scan shift and four-state reset, and the size target. Setup closed through two changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`). The size closed by sharing tie cells (`runs/tie_cells.rst`).
 
 Limits of what was checked, as the sign-off command and our scripts report them:
 
-- Setup closes with 18 ps to spare, on the accumulate loop (`accumulator[2].mantissa[10]`), and hold with 50 ps at the fast corner on the program SRAM's data inputs.
+- Setup closes with 64 ps to spare, on the path from the multiplier's select register into the accumulate loop (`accumulator[2].mantissa[5]`), and hold with 45 ps at the fast corner on the input stream's data (`in_data[29]`).
 - DRC did not check density. The SRAMs are black boxes to DRC and LVS.
 - The RTL proof rests on 20,000 random cycles for 2 of 12,235 compare points. Equivalence and the RTL proof compare with `scan_en` and `scan_mode` low only.
 - Crossings did not search the shift mode, and power leaves glitches out.
 - The flow's own timer counts antenna diodes in a net's fanout, and sign-off does not, so the flow's reports can show a net with a diode over eight loads that sign-off passes.
+- The size check reads "about 30,000" as within 10%, a reading of ours that the requirements do not state.
+- Gate-level runs start registers at random values. A bench fault that took a power-up word as output showed at one seed only, after a netlist change (`runs/signoff.rst`).
 - The port figures of the views check count from the midpoint of the Liberty's shortest and longest clock paths, an approximation of the mean arrival (`doc/integration.rst`).
 
 ## Layout of the repository
@@ -82,5 +86,6 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make eco`, `make gds`, `make views` | clock trees, routing, fill, the ECO stage, GDS and the hand-off views in `build/views/` |
 | `make signoff` | the whole flow, the whole sign-off run and our own checks on the database after the ECO |
 | `make check-floorplan`, `make check-netlist`, `make views-check` | floorplan, scan and slot targets; scan shift and four-state checks; the views read back against the port budgets |
+| `make check-size-faults` | the size check on the final database with a wrong target, which must fail |
 | `make picture-routed` | the routed layout picture from the hand-off GDS |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the model |
