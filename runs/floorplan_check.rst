@@ -38,6 +38,9 @@ or has a line it cannot parse, fails.
        flip-flop (``chain_spread``)
    * - slots
      - every register placed by ``flow/slices.tcl`` within 5 um of its slot
+   * - size
+     - on a routed database only, 27,000 to 33,000 placed cells (no macros,
+       fill or decap), the requirements' "about 30,000" read as within 10%
 
 ``make check-floorplan-faults`` runs the check once for each of these with
 one wrong target or input and fails unless every run fails. On the global
@@ -57,3 +60,24 @@ placement of run F it printed:
 
 The ``chain_spread`` fault was added later and run on run L2's global
 placement. The same check on the unchanged database passes every item.
+
+The ``size`` check was added after release 1.0. On an unrouted database it
+prints its count with ``SKIP`` and is not judged. ``make check-size-faults``
+runs the whole check on the final database with a target of 25,000 cells and
+fails unless the size check fails. On run N1's final database:
+
+::
+
+   PASS size: 29808 cells, -0.6% against 30000
+   fault cells=25000: FAIL size: 29808 cells, +19.2% against 25000
+
+On the final database of release 1.0 (run R2), with a run-time copy of the
+check pointed at R2's build folder, it failed:
+
+::
+
+   FAIL size: 33497 cells, +11.7% against 30000
+
+On run N1's global placement, ``make check-floorplan-faults`` again failed
+every one of its nine faults, and the size check printed
+``SKIP size: 27112 cells, -9.6% against 30000, judged on a routed database only``.
