@@ -2,7 +2,7 @@
 Plan review findings
 =====================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. A second pass over the plan and the requirements, again by reading alone, gave the cases R1 to R5. The table keeps every finding that held for the plan, with the fix and the bench run or sign-off run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work in separate review passes that had no part in writing it and were given only the requirements and the plan. Each pass worked concrete cases through it and reported only faults that it could show with a failing case. A second pass over the plan and the requirements, again by reading alone, gave the cases R1 to R5. The table keeps every finding that held for the plan, with the fix and the bench run or sign-off run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The fabric side closes ``in_ready`` and ``out_valid`` first, and the core logic enters reset only after a synchronized acknowledge of that. The request is held so that a reset of minimum length still completes.
      - ``reset_core``
 
-The first placed run moved the register-file read into stage D and replicated the accumulator select (see the plan, section Timing budgets). That change was reviewed in the same way, by a reviewer who had not written it. No design fault was shown. Two cases that the bench did not yet distinguish were added.
+The first placed run moved the register-file read into stage D and replicated the accumulator select (see the plan, section Timing budgets). That change was reviewed in the same way, in a separate pass that had not written it and had only the requirements and the changed plan. No design fault was shown. Two cases that the bench did not yet distinguish were added.
 
 .. list-table::
    :header-rows: 1

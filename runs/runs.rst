@@ -21,7 +21,7 @@ database, utilization counts it with the macros over the core.
      - Cells, area, utilization
    * - A
      - first placement, scan not stitched
-     - setup repair stopped by hand after 25 min without progress
+     - setup repair stopped after 25 min without progress
      - -1.54 ns (global placement)
      - -263.4 ns
      -

@@ -33,7 +33,7 @@ area without fill, and utilization counts it with the macros over the core.
      -
    * - H
      - run E's database, one scripted level below every gate copy
-     - detailed route stopped by hand in its third pass (1,414 violations)
+     - detailed route stopped in its third pass (1,414 violations)
      - -2.07 ns (global route)
      - -799.1 ns
      - +0.04 ns

@@ -18,9 +18,9 @@ The design is **signed off**: the release run R3 from a clean checkout gave SIGN
 | Size | about 30,000 cells as placed (27,000 to 33,000, `doc/plan.rst`) | 29,808 cells on the final database, -0.6%; 27,124 after placement; 24,556 at synthesis | R3, `flow/check_floorplan.tcl` |
 | Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 62.5% utilization | R3 |
 | Macros | seven SRAMs | seven, 628,422 um2 | R3 |
-| Static IR drop | 3% a rail | 0.091% (1.10 mV), fed over the TopMetal1 pins | R3 |
-| Power | | 35.99 mW on the FIR workload (12.27 mW clock, 9.01 mW SRAMs) | R3 |
-| DRC, LVS, antennas | clean | clean, with the kit's main and extra rules | R3 |
+| Static IR drop | 3% a rail | 0.091% (1.10 mV), fed over the TopMetal1 pins; an estimate, since it rests on the power figure below | R3 |
+| Power | | 35.99 mW on the FIR workload at the typical corner (12.27 mW clock, 9.01 mW SRAMs); an estimate, since the SRAMs' share rests on their Liberty models and glitches are left out | R3 |
+| DRC, LVS, antennas | clean | clean, with the kit's main and extra rules; the SRAMs enter as black boxes, by their abstracts | R3 |
 | Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist | R3, `make check-netlist` |
 | Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R3, `flow/check_floorplan.tcl` |
 | Verification | bench, coverage, mutants, gate-level runs | 9 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants, 18 of 18 gate-level items | R3, `make ci` |
