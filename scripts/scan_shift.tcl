@@ -1,12 +1,4 @@
-set database $::env(NETCHECK_DB)
-set out_dir $::env(NETCHECK_OUT)
-set fault ""
-if {[info exists ::env(NETCHECK_FAULT)]} {
-    set fault $::env(NETCHECK_FAULT)
-}
-
-read_db $database
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] netlist_common.tcl]
 
 # NET TRACING
 # Repair can put buffers, delay cells or inverter pairs on a chain, so a scan
@@ -202,22 +194,7 @@ switch -- $fault {
 }
 
 # NETLIST
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signal 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                set signal 1
-            }
-        }
-        if {!$signal} {
-            lappend physical [$master getName]
-        }
-    }
-}
-file mkdir $out_dir
-write_verilog -remove_cells $physical $out_dir/kauai_dsp.v
+write_signal_netlist $out_dir
 
 set file [open $out_dir/chains.args w]
 puts $file [join $chain_args "\n"]

@@ -1,12 +1,4 @@
-set database $::env(NETCHECK_DB)
-set out_dir $::env(NETCHECK_OUT)
-set fault ""
-if {[info exists ::env(NETCHECK_FAULT)]} {
-    set fault $::env(NETCHECK_FAULT)
-}
-
-read_db $database
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] netlist_common.tcl]
 
 # FAULTS
 # A fault changes only the netlist that is simulated, never the database.
@@ -26,22 +18,5 @@ switch -- $fault {
 }
 
 # NETLIST
-# Fill, tap and decap cells have no signal pins and no model, so they are
-# left out.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signal 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                set signal 1
-            }
-        }
-        if {!$signal} {
-            lappend physical [$master getName]
-        }
-    }
-}
-file mkdir $out_dir
-write_verilog -remove_cells $physical $out_dir/kauai_dsp.v
+write_signal_netlist $out_dir
 puts "[llength [$block getInsts]] instances written"
