@@ -43,6 +43,47 @@ Layers and keep-outs
 
 The block routes its signals on Metal2 to Metal5 and its grid on Metal1, Metal5 and TopMetal1. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip places no cell and routes no wire on those layers inside it. TopMetal2 is free over the whole block. The chip reaches the supply straps through TopVia2 from TopMetal2 and the signal pins from outside the outline.
 
+Fill and density
+================
+
+The GDS carries no metal or active fill and draws no fill-exclusion layer: the rows hold plain filler cells only. The kit's density deck, run by ``make density-report`` on the GDS of the release run R4, reads these global densities over the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block alone
+     - Kit's bounds
+   * - Activ
+     - 32.93%
+     - 35% to 55%
+   * - GatPoly
+     - 22.72%
+     - at least 15%
+   * - Metal1
+     - 27.94%
+     - 35% to 60%
+   * - Metal2
+     - 17.50%
+     - 35% to 60%
+   * - Metal3
+     - 22.54%
+     - 35% to 60%
+   * - Metal4
+     - 19.60%
+     - 35% to 60%
+   * - Metal5
+     - 14.00%
+     - 35% to 60%
+   * - TopMetal1
+     - 5.79%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00%
+     - 25% to 70%
+
+Every layer but GatPoly is below its minimum on the block alone, and some 800 x 800 um windows of Metal2 to Metal5 are below 25%. The chip's fill step must fill the free area inside the outline as well. That fill adds capacitance that the block's sign-off extraction did not contain, against a setup margin of 0.064 ns at the slow corner, so the chip's timing of the block after fill is open. The report and its fault runs are in ``runs/density.rst``.
+
 Supplies
 ========
 

@@ -14,7 +14,7 @@ VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_fu
 
 VIEWS := build/views
 
-.PHONY: cts route final eco gds views signoff check-size-faults picture-routed
+.PHONY: cts route final eco gds views signoff check-size-faults picture-routed density-report
 
 # CLOCK TREE
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/repair_timing-$(REPAIR_TIMING_KEY)
@@ -102,6 +102,13 @@ check-size-faults: gds
 	fi
 	@grep -q '^FAIL size' $(LOGS)/fault_cells_25000.log || { echo "fault cells=25000 failed elsewhere"; tail -n 12 $(LOGS)/fault_cells_25000.log; exit 1; }
 	@echo "fault cells=25000: $$(grep -m1 '^FAIL size' $(LOGS)/fault_cells_25000.log)"
+
+# DENSITY
+# The kit's density deck on the hand-off GDS, which carries no fill: a report
+# of each layer's density for the chip's fill step, not a pass. It fails only
+# when the deck can't run or a layer's line is missing (scripts/density_report.py).
+density-report: gds
+	python3 scripts/density_report.py $(BUILD)/7_final.gds kauai_dsp build/density 4
 
 # ROUTED PICTURE
 # The signal metals and TopMetal1 of the hand-off GDS, drawn by KLayout.

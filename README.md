@@ -49,7 +49,7 @@ Closed: the specification and plan with the review table, the reference model, t
 Limits of what was checked, as the sign-off command and our scripts report them:
 
 - Setup closes with 64 ps to spare, on the path from the multiplier's select register into the accumulate loop (`accumulator[2].mantissa[5]`), and hold with 45 ps at the fast corner on the input stream's data (`in_data[29]`).
-- DRC did not check density. The SRAMs are black boxes to DRC and LVS.
+- Sign-off's DRC does not check density, and the GDS carries no fill. The kit's density deck (`make density-report`, report D1 on run R4's GDS) finds every layer but GatPoly below its global minimum, so the chip's fill step must fill inside the outline, and that fill's capacitance is not in the block's timing (`runs/density.rst`). The SRAMs are black boxes to DRC and LVS.
 - The RTL proof rests on 20,000 random cycles for 2 of 12,235 compare points. Equivalence and the RTL proof compare with `scan_en` and `scan_mode` low only.
 - Crossings did not search the shift mode, and power leaves glitches out.
 - The flow's own timer counts antenna diodes in a net's fanout, and sign-off does not, so the flow's reports can show a net with a diode over eight loads that sign-off passes.
@@ -87,5 +87,6 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make signoff` | the whole flow, the whole sign-off run and our own checks on the database after the ECO |
 | `make check-floorplan`, `make check-netlist`, `make views-check` | floorplan, scan and slot targets; scan shift and four-state checks; the views read back against the port budgets |
 | `make check-size-faults` | the size check on the final database with a wrong target, which must fail |
+| `make density-report` | the kit's density deck on the hand-off GDS, each layer's density against its bounds (a report: the block carries no fill) |
 | `make picture-routed` | the routed layout picture from the hand-off GDS |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the model |
