@@ -14,7 +14,7 @@ VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_fu
 
 VIEWS := build/views
 
-.PHONY: cts route final eco gds views signoff check-size-faults picture-routed density-report
+.PHONY: cts route final eco gds views signoff check-size-faults picture-routed density-report fill-margin
 
 # CLOCK TREE
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/repair_timing-$(REPAIR_TIMING_KEY)
@@ -109,6 +109,21 @@ check-size-faults: gds
 # when the deck can't run or a layer's line is missing (scripts/density_report.py).
 density-report: gds
 	python3 scripts/density_report.py $(BUILD)/7_final.gds kauai_dsp build/density 4
+
+# FILL MARGIN
+# Setup and hold of the final database with every wire capacitance raised by
+# 0 to 20%, an estimate of what the chip's fill inside the outline may cost
+# (scripts/fill_margin.tcl). A figure, not a pass: it fails only when a
+# session stops or prints no result.
+FILL_FACTORS := 1.00 1.02 1.05 1.10 1.20
+fill-margin: eco
+	@mkdir -p build/fill_margin
+	@for factor in $(FILL_FACTORS); do \
+		FILL_DB=$(BUILD)/7_final.odb FILL_SPEF=$(BUILD)/7_final.spef FILL_OUT=build/fill_margin \
+			FILL_FACTOR=$$factor openroad -no_init -exit -threads 4 scripts/fill_margin.tcl \
+			> build/fill_margin/factor_$$factor.log 2>&1 || { tail -n 20 build/fill_margin/factor_$$factor.log; exit 1; }; \
+		grep '^FILL MARGIN' build/fill_margin/factor_$$factor.log || { echo "factor $$factor printed no result"; exit 1; }; \
+	done
 
 # ROUTED PICTURE
 # The signal metals and TopMetal1 of the hand-off GDS, drawn by KLayout.

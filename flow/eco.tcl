@@ -65,9 +65,12 @@ puts "ECO: [llength $trunk] clock trunk nets"
 # REPAIR
 # Slew, capacitance and fanout first, then setup and hold. The repair judges
 # slew at the driver and sign-off at the loads, and on the long nets into
-# SRAM data pins the wire adds up to 35%, hence the slew margin.
+# SRAM data pins the wire adds up to 35%, hence the slew margin. The setup
+# margin of 0.25 ns is kept for the chip's fill inside the outline: with a
+# margin of 0.05 ns, 2% more wire capacitance on every net left the worst path
+# 6 ps short (runs/fill_margin.rst), and 57 endpoints lie under 0.25 ns.
 repair_design -slew_margin 40 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.25 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 report_tns

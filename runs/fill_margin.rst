@@ -1,0 +1,89 @@
+=====================
+Margin for the chip's fill
+=====================
+
+The block carries no fill (``runs/density.rst``), so the chip's fill step will place fill inside the outline, and that fill adds wire capacitance that the block's sign-off extraction did not contain. ``make fill-margin`` (``scripts/fill_margin.tcl``) times the final database in the functional mode with every wire capacitance raised by a factor, on top of the flow's extraction scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one). Each factor runs in a session of its own. A uniform factor on every net is a simple stand-in for fill, whose real effect depends on the chip's fill rules and differs from net to net.
+
+Run F1: ECO setup margin 0.05 ns
+================================
+
+On run N1's final database, whose design equals the release run R4's (every flow input is the same):
+
+::
+
+   FILL MARGIN factor 1.00: setup 0.064 ns (slow), hold 0.051 ns (fast)
+   FILL MARGIN factor 1.02: setup -0.006 ns (slow), hold 0.051 ns (fast)
+   FILL MARGIN factor 1.05: setup -0.113 ns (slow), hold 0.051 ns (fast)
+   FILL MARGIN factor 1.10: setup -0.292 ns (slow), hold 0.052 ns (fast)
+   FILL MARGIN factor 1.20: setup -0.646 ns (slow), hold 0.053 ns (fast)
+
+At factor 1.00 the setup figure equals sign-off's (+0.064 ns); the hold figure reads 6 ps better than sign-off's +0.045 ns, whose fast corner has its own extraction. Setup is lost at about 2% more wire capacitance: the worst path, from the multiplier's select register into the accumulate loop, is mostly wire, and loses about 35 ps per percent. Hold gains slightly, as every data path slows.
+
+The same script counts the setup endpoints by slack at the slow corner. At factor 1.00:
+
+::
+
+   FILL MARGIN factor 1.00 endpoints: 0 under 0.0 ns, 4 under 0.1 ns, 26 under 0.2 ns, 57 under 0.25 ns, 167 under 0.4 ns
+
+A listing of those 57 endpoints, written once with a session of the same set-up that is not committed, put 44 of them on the accumulators and 36 of their paths starting at the multiplier's select copies.
+
+Diagnosis
+=========
+
+The ECO stage repaired setup to a margin of 0.05 ns, and the stages before it repaired against estimates that detailed routing then undercut. Nothing in the flow kept a margin for capacitance that comes after sign-off.
+
+Fix
+===
+
+The ECO stage now repairs setup to a margin of 0.25 ns (``flow/eco.tcl``), against sign-off's corner parasitics as before. Run N2 ran the ECO stage again on run N1's routed database with only that change:
+
+::
+
+   [INFO RSZ-0094] Found 96 endpoints with setup violations.
+       final |       1 |      35 |       42 |      0 |    52 |    +0.0% |    0.247 |  ...
+   [INFO RSZ-0040] Inserted 42 buffers.
+   [INFO RSZ-0051] Resized 35 instances: 35 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   ECO: 988 nets rerouted
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The repair's own estimate ended at +0.247 ns with four endpoints short of the margin; the extraction after it reads +0.14 ns (``7_final.log``). The ECO took 20 minutes, as before.
+
+Run F2: ECO setup margin 0.25 ns
+================================
+
+On run N2's final database:
+
+::
+
+   FILL MARGIN factor 1.00: setup 0.144 ns (slow), hold 0.051 ns (fast)
+   FILL MARGIN factor 1.00 endpoints: 0 under 0.0 ns, 0 under 0.1 ns, 18 under 0.2 ns, 36 under 0.25 ns, 146 under 0.4 ns
+   FILL MARGIN factor 1.02: setup 0.089 ns (slow), hold 0.051 ns (fast)
+   FILL MARGIN factor 1.05: setup 0.006 ns (slow), hold 0.051 ns (fast)
+   FILL MARGIN factor 1.10: setup -0.161 ns (slow), hold 0.052 ns (fast)
+   FILL MARGIN factor 1.20: setup -0.622 ns (slow), hold 0.053 ns (fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire capacitance
+     - F1 (N1, margin 0.05 ns)
+     - F2 (N2, margin 0.25 ns)
+   * - as extracted
+     - +0.064 ns
+     - +0.144 ns
+   * - +2%
+     - -0.006 ns
+     - +0.089 ns
+   * - +5%
+     - -0.113 ns
+     - +0.006 ns
+   * - +10%
+     - -0.292 ns
+     - -0.161 ns
+   * - +20%
+     - -0.646 ns
+     - -0.622 ns
+
+Setup now holds up to about 5% more wire capacitance on every net, against about 2% before. Beyond that the block needs the chip's own timing with its fill, and the integration notes say so.
