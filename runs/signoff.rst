@@ -270,3 +270,24 @@ then ran on R3's build:
    SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The extra rules had passed in the ``make signoff`` run of R3.
+
+R4: one make signoff from an empty build
+========================================
+
+R3 reached its verdict in two invocations at two commits. R4 cloned 664ad6c beside the locked files, linked an empty build folder and ran ``make signoff`` once, which built every flow stage, the ECO, GDS and the views, ran the sign-off command and then our own checks. It started at 16:03:36 and ended at 18:11:16 (UTC), 2 h 8 min at 8 threads:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2627 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_fir128_cycles_per_output=130 synth_cells=24556 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.0733e+05 wire_length_um=2.3289e+06 power_mw=35.99 period_ns=8.333 setup_slack_ns=0.063528 hold_slack_ns=0.044776 timed_endpoints=17016 exceptions=16 excepted_endpoints=382 max_delays_ns=8
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS size: 29808 cells, -0.6% against 30000
+   floorplan check: all passed
+   SCAN SHIFT PASS
+   XCHECK PASS
+   views check (slow): all passed
+   views check (fast): all passed
+
+Every figure equals R3's and N1b's. The global-route figures of its log equal N1's as well, as the fixed thread count should give.

@@ -166,7 +166,25 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0
      - 29,808 placed cells, 507,328 um2, 62.5%
+   * - R4
+     - a clean clone of 664ad6c beside the locked files, an empty build folder, one ``make signoff`` (2 h 8 min: flow, GDS, views, sign-off and own checks); ``signoff run --release`` after it
+     - whole sign-off and own checks, SIGNOFF PASS, every figure equal to N1b's
+     - +0.064 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 29,808 placed cells, 507,328 um2, 62.5%
+   * - N2
+     - N1's routed database, the ECO stage again with a setup margin of 0.25 ns for the chip's fill (``fill_margin.rst``)
+     - ECO and final extraction (the flow's own reports), 0 router violations, 0 antenna violations
+     - +0.14 ns
+     - 0
+     - +0.05 ns
+     - 0
+     - 0
+     - 29,848 placed cells, 507,845 um2, 62%
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3), ``slots.rst`` (R2, R3).
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4), ``slots.rst`` (R2, R3), ``fill_margin.rst`` (N2), ``density.rst`` (R4).
