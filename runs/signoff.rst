@@ -291,3 +291,12 @@ R3 reached its verdict in two invocations at two commits. R4 cloned 664ad6c besi
    views check (fast): all passed
 
 Every figure equals R3's and N1b's. The global-route figures of its log equal N1's as well, as the fixed thread count should give.
+
+``signoff run signoff/kauai_dsp.toml --release --out build/signoff/release`` then ran on R4's build and ended at 18:25:19:
+
+::
+
+   PASS  drc          3 of 3 items passed, 839 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
