@@ -46,7 +46,7 @@ The block routes its signals on Metal2 to Metal5 and its grid on Metal1, Metal5 
 Fill and density
 ================
 
-The GDS carries no metal or active fill and draws no fill-exclusion layer: the rows hold plain filler cells only. The kit's density deck, run by ``make density-report`` on the GDS of the release run R4, reads these global densities over the outline:
+The GDS carries no metal or active fill and draws no fill-exclusion layer: the rows hold plain filler cells only. The kit's density deck, run by ``make density-report`` on the GDS of the release run R5, reads these global densities over the outline:
 
 .. list-table::
    :header-rows: 1
@@ -55,25 +55,25 @@ The GDS carries no metal or active fill and draws no fill-exclusion layer: the r
      - Block alone
      - Kit's bounds
    * - Activ
-     - 32.93%
+     - 32.94%
      - 35% to 55%
    * - GatPoly
      - 22.72%
      - at least 15%
    * - Metal1
-     - 27.94%
+     - 27.95%
      - 35% to 60%
    * - Metal2
      - 17.50%
      - 35% to 60%
    * - Metal3
-     - 22.54%
+     - 22.55%
      - 35% to 60%
    * - Metal4
      - 19.60%
      - 35% to 60%
    * - Metal5
-     - 14.00%
+     - 13.99%
      - 35% to 60%
    * - TopMetal1
      - 5.79%
@@ -82,7 +82,31 @@ The GDS carries no metal or active fill and draws no fill-exclusion layer: the r
      - 0.00%
      - 25% to 70%
 
-Every layer but GatPoly is below its minimum on the block alone, and some 800 x 800 um windows of Metal2 to Metal5 are below 25%. The chip's fill step must fill the free area inside the outline as well. That fill adds capacitance that the block's sign-off extraction did not contain, against a setup margin of 0.064 ns at the slow corner, so the chip's timing of the block after fill is open. The report and its fault runs are in ``runs/density.rst``.
+Every layer but GatPoly is below its minimum on the block alone, and some 800 x 800 um windows of Metal2 to Metal5 are below 25%. The chip's fill step must fill the free area inside the outline as well. That fill adds capacitance that the block's sign-off extraction did not contain. ``make fill-margin`` times the final database with every wire capacitance raised by a factor; on the release run R5's database setup at the slow corner reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire capacitance
+     - Setup slack
+     - Endpoints below 0 ns
+   * - as extracted
+     - +0.144 ns
+     - 0
+   * - +2%
+     - +0.089 ns
+     - 0
+   * - +5%
+     - +0.006 ns
+     - 0
+   * - +10%
+     - -0.161 ns
+     - 41
+   * - +20%
+     - -0.622 ns
+     - 333
+
+Hold at the fast corner stays at +0.051 ns or better in all five. The ECO stage keeps a setup margin of 0.25 ns for this (``runs/fill_margin.rst``). If the chip's fill raises the block's wire capacitance by more than about 5%, the block must be timed again with the fill extracted. The density report and its fault runs are in ``runs/density.rst``.
 
 Supplies
 ========

@@ -20,7 +20,7 @@ Sign-off's DRC runs the kit's main and extra rules but not its density rules. Th
    rules missed by the layout alone: AFil.g, M1.j, M2.j, M2Fil.h, M3.j, M3Fil.h, M4.j, M4Fil.h, M5.j, M5Fil.h, TM1.c, TM2.c
    DENSITY REPORT written
 
-The same deck on the GDS of run N1, run directly before the script was written, gave the same densities to the hundredth of a percent.
+The same deck on the GDS of run N1, run directly before the script was written, gave the same densities to the hundredth of a percent. Report D2 ran ``make density-report``'s script on the GDS of run R5, whose ECO kept a larger setup margin (``fill_margin.rst``); its figures differ from D1's by at most 0.01 points (Activ 32.94%, Metal1 27.95%, Metal3 22.55%, Metal5 13.99%), and it misses the same rules.
 
 Diagnosis
 =========
@@ -30,7 +30,7 @@ The flow draws no fill: the fill stage places filler cells in the rows only, and
 State
 =====
 
-Not fixed in the block. The chip's fill step has to bring each layer into its bounds over the block's outline, and fill placed there adds capacitance that the block's sign-off extraction did not contain (the setup margin at the slow corner is 0.064 ns). The integration notes say so under Fill and density. This is an open item of the hand-off, not a pass.
+Not fixed in the block. The chip's fill step has to bring each layer into its bounds over the block's outline, and fill placed there adds capacitance that the block's sign-off extraction did not contain. With the ECO's setup margin of 0.25 ns, setup holds up to about 5% more wire capacitance on every net (``fill_margin.rst``). The integration notes say so under Fill and density. This is an open item of the hand-off, not a pass.
 
 Fault runs
 ==========

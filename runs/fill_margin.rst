@@ -86,4 +86,6 @@ On run N2's final database:
      - -0.646 ns
      - -0.622 ns
 
-Setup now holds up to about 5% more wire capacitance on every net, against about 2% before. Beyond that the block needs the chip's own timing with its fill, and the integration notes say so.
+Setup now holds up to about 5% more wire capacitance on every net, against about 2% before.
+
+Run F3 ran ``make fill-margin`` on the final database of the release run R5, which built the same ECO from an empty build folder. Every line equals F2's. Beyond that the block needs the chip's own timing with its fill, and the integration notes say so.
