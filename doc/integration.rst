@@ -129,12 +129,12 @@ The block has one supply, ``VDD`` at 1.2 V nominal, and one ground, ``VSS``. The
      - 2.2 um
      - x = 23.68 + 75.6 k um, k = 0 to 30
 
-The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 35.99 mW on the FIR workload at the typical corner in the release run R3, about 30 mA at 1.2 V. The figure is an estimate: the SRAMs' 9.01 mW of it comes from their Liberty models, and glitches are not counted.
+The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 36.01 mW on the FIR workload at the typical corner in the release run R5, about 30 mA at 1.2 V. The figure is an estimate: the SRAMs' 9.01 mW of it comes from their Liberty models, and glitches are not counted.
 
 Static IR drop
 --------------
 
-The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.091% (1.10 mV) in the release run R3. It is an estimate, since the currents come from the power figure above.
+The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.091% (1.10 mV) in the release run R5. It is an estimate, since the currents come from the power figure above.
 
 The chip adds the drop of its own grid from its supply pads to the straps. If the chip allows D% from pad to cell, its grid down to the block's pins may use D% less the 3%, whatever the block measured. The block's figure assumes every strap is fed, so the chip must connect all 31 straps of each net.
 
@@ -248,7 +248,7 @@ The scan groups use the 40 ns shift period. The views are written in the functio
 Port figures of the release views
 ---------------------------------
 
-Margins in ns that ``make views-check`` printed on the views of the release run R3 (commit 3d9978d), the smaller of the two groups where a row names both domains:
+Margins in ns that ``make views-check`` printed on the views of the release run R5 (commit cc54266), the smaller of the two groups where a row names both domains:
 
 .. list-table::
    :header-rows: 1
@@ -259,30 +259,30 @@ Margins in ns that ``make views-check`` printed on the views of the release run 
      - Fast corner margin
    * - stream inputs
      - setup, hold
-     - 6.449, 0.288
-     - 8.965, 0.104
+     - 6.449, 0.287
+     - 8.965, 0.102
    * - stream outputs
      - clock to output, latest and earliest
-     - 10.023, 0.376
-     - 10.917, 0.112
+     - 10.026, 0.376
+     - 10.918, 0.112
    * - status outputs
      - clock to output, latest and earliest
-     - 1.879, 1.027
-     - 3.128, 0.378
+     - 1.879, 1.028
+     - 3.127, 0.379
    * - scan in, both domains
      - setup, hold
-     - 28.560, 0.357
-     - 29.090, 0.143
+     - 28.560, 0.356
+     - 29.090, 0.142
    * - scan out, both domains
      - clock to output, latest and earliest
-     - 25.917, 1.587
-     - 28.420, 0.574
+     - 25.994, 1.587
+     - 28.445, 0.573
    * - clock insertion
      - shortest and longest
-     - ``clk_core`` 1.325 to 2.045, ``clk_fab`` 1.273 to 1.474
-     - ``clk_core`` 0.608 to 0.901, ``clk_fab`` 0.616 to 0.728
+     - ``clk_core`` 1.316 to 2.035, ``clk_fab`` 1.273 to 1.474
+     - ``clk_core`` 0.601 to 0.894, ``clk_fab`` 0.617 to 0.728
 
-The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The smallest port hold margin is 0.104 ns, on ``in_data[26]`` at the fast corner. The whole block met hold at the fast corner by +0.045 ns in runs N1b and R3.
+The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The smallest port hold margin is 0.102 ns, on ``in_data[26]`` at the fast corner. The whole block met hold at the fast corner by +0.045 ns in run R5.
 
 Fault runs
 ----------
@@ -297,7 +297,7 @@ We tested the check on views of our own, which are not the hand-off views. A cop
 Antenna data at the pins
 ========================
 
-The LEF abstract that ``write_abstract_lef`` writes carries no antenna data: no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL``. The block's own antenna check covers its wires only, so the chip's router sees the block's input pins as carrying no gate and will not protect its own wires to them. In the final database of run N1, whose netlist the release run R3 rebuilt unchanged, each input pin drives one cell next to the pin, and 11 of them also carry an antenna diode (``sg13g2_antennanp``) that the block's repair placed there. The cells behind the inputs are ``sg13g2_dlygate4sd3_1`` hold delay cells (19 pins) and buffers from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` (31 pins), and every output is driven by an ``sg13g2_buf_4``. The smallest gate behind an input is 0.1092 um2 on Metal1 (the kit's LEF for ``sg13g2_dlygate4sd3_1``). The chip should check its wires to the input pins against that gate area, or give each such net a diode near the pin. The cell behind a pin can change with every repair, so these figures hold for the release database only.
+The LEF abstract that ``write_abstract_lef`` writes carries no antenna data: no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL``. The block's own antenna check covers its wires only, so the chip's router sees the block's input pins as carrying no gate and will not protect its own wires to them. In the final database of the release run R5, as ``make port-cells`` lists it, each input pin drives one cell next to the pin, and 11 of them also carry an antenna diode (``sg13g2_antennanp``) that the block's repair placed there. The cells behind the inputs are ``sg13g2_dlygate4sd3_1`` hold delay cells (19 pins) and buffers from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` (31 pins), and every output is driven by an ``sg13g2_buf_4``. The smallest gate behind an input is 0.1092 um2 on Metal1 (the kit's LEF for ``sg13g2_dlygate4sd3_1``). The chip should check its wires to the input pins against that gate area, or give each such net a diode near the pin. The cell behind a pin can change with every repair, so these figures hold for the release database only.
 
 Scan
 ====

@@ -14,7 +14,7 @@ VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_fu
 
 VIEWS := build/views
 
-.PHONY: cts route final eco gds views signoff check-size-faults picture-routed density-report fill-margin
+.PHONY: cts route final eco gds views signoff check-size-faults picture-routed density-report fill-margin port-cells
 
 # CLOCK TREE
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/repair_timing-$(REPAIR_TIMING_KEY)
@@ -124,6 +124,12 @@ fill-margin: eco
 			> build/fill_margin/factor_$$factor.log 2>&1 || { tail -n 20 build/fill_margin/factor_$$factor.log; exit 1; }; \
 		grep '^FILL MARGIN' build/fill_margin/factor_$$factor.log || { echo "factor $$factor printed no result"; exit 1; }; \
 	done
+
+# PORT CELLS
+# The cells behind the signal ports of the final database, for the antenna
+# state of the pins in the integration notes.
+port-cells: eco
+	PORTS_DB=$(BUILD)/7_final.odb openroad -no_init -exit scripts/port_cells.tcl 2>&1 | grep -E '^(PORT CELLS|input )'
 
 # ROUTED PICTURE
 # The signal metals and TopMetal1 of the hand-off GDS, drawn by KLayout.

@@ -2,7 +2,7 @@
 Slot placement, release run
 ===========================
 
-``flow/slices.tcl`` fixed 712 registers in the release build of run R3, each in a slot
+``flow/slices.tcl`` fixed 712 registers in the release build of run R5 (as in R3), each in a slot
 derived from the SRAM data pin that it serves. Its log
 (``build/flow/logs/3_1_slices.log``):
 
@@ -34,11 +34,13 @@ slot's origin in microns:
    {u_datapath.u_bank_steer.capture\[11\]$_DFF_P_} 284.16 215.46
 
 The floorplan check measured every register against its slot on the final
-database of the release run R3 (``build/flow/7_final.odb``), as it had on
-that of release 1.0 (run R2):
+database of the release run R5 (``build/flow/7_final.odb``), as it had on
+those of R3 and of release 1.0 (run R2):
 
 ::
 
    PASS scan: 8 chains (clk_core 504, 504, 504, 504, 504, 504; clk_fab 313, 314), 3651 of 3651 flip-flops
    PASS slots: 712 registers, worst 0.00 um
-   PASS size: 29808 cells, -0.6% against 30000
+   PASS size: 29848 cells, -0.5% against 30000
+
+R3 gave the same lines but for its size, 29,808 cells.
