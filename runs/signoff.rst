@@ -300,3 +300,62 @@ Every figure equals R3's and N1b's. The global-route figures of its log equal N1
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+R5: release 1.2
+===============
+
+R5 cloned cc54266, whose ECO stage repairs setup to a margin of 0.25 ns (``fill_margin.rst``), beside the locked files, linked an empty build folder and ran ``make signoff`` once, from 18:16:23 to 20:06:28 UTC:
+
+::
+
+   PASS  slack        30 of 30 items passed, 105 s
+   PASS  clocks       16 of 16 items passed, 172 s
+   PASS  drc          3 of 3 items passed, 2530 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_fir128_cycles_per_output=130 synth_cells=24556 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.0785e+05 wire_length_um=2.3294e+06 power_mw=36.011 period_ns=8.333 setup_slack_ns=0.14389 hold_slack_ns=0.044672 timed_endpoints=17016 exceptions=16 excepted_endpoints=382 max_delays_ns=8
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS size: 29848 cells, -0.5% against 30000
+   floorplan check: all passed
+   SCAN SHIFT PASS
+   XCHECK PASS
+   views check (slow): all passed
+   views check (fast): all passed
+
+Against R4, setup at the slow corner rose from +0.064 to +0.144 ns, hold at the fast corner moved from +0.0448 to +0.0447 ns, placed cells from 29,808 to 29,848, cell area from 507,328 to 507,845 um2, power from 35.99 to 36.01 mW and vias from 234,967 to 235,237. Port skew (0.155 ns), clock slew (52 ps), IR drop (0.091%) and every other figure stayed within a rounding step. Every flow stage before the ECO gave the same log figures as R4's.
+
+The worst setup path now lies inside the accumulate loop. An excerpt of sign-off's ``timing/func/slow_1p08V_125C/setup.rpt`` (cap in fF, slew, delay and time in ns):
+
+::
+
+   Startpoint: u_datapath.u_accumulator.accumulator[2].exponent[7]$_DFF_P_
+   Endpoint: u_datapath.u_accumulator.accumulator[2].mantissa[27]$_DFF_P_
+     3   19.6353    0.1489    0.4085    2.6749 ^ u_datapath.u_accumulator.accumulator[2].exponent[7]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     8   88.9991    0.0925    0.2211    5.0243 ^ place12808/X (sg13g2_buf_8)
+     2   13.1063    0.0900    0.1489    7.1994 v _30536_/Y (sg13g2_nand2_2)
+     1    6.4351    0.0486    0.1429    7.3423 v rebuffer16661/X (sg13g2_buf_1)
+     1    5.2678    0.0422    0.1091    8.3235 v rebuffer16457/X (sg13g2_buf_1)
+     4   15.9513    0.1642    0.1681    9.7306 ^ _31069_/Y (sg13g2_nor2_2)
+                    0.1642    0.0005    9.7310 ^ u_datapath.u_accumulator.accumulator[2].mantissa[27]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                        9.7310   data arrival time
+                                        0.1439   slack (MET)
+
+Between ``_30536_`` and ``rebuffer16457`` the path passes ten ``sg13g2_buf_1`` cells in a row, 1.12 ns in all. They were left by timing repair; whether they serve hold on this endpoint was not examined. The worst hold path at the fast corner is still ``in_data[29]`` into ``u_input_fifo.g_entry[9].word[29]``, +0.045 ns.
+
+``signoff run signoff/kauai_dsp.toml --release --out build/signoff/release`` then ran on R5's build and ended at 20:20:28:
+
+::
+
+   PASS  drc          3 of 3 items passed, 834 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+R5b: ``signoff run signoff/kauai_dsp.toml --record --out build/signoff/record`` ran on the same build beside it, started at 19:39 while ``make signoff`` was still in its DRC, and wrote R5's figures to ``runs/signoff.csv``:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2426 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kauai_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The new row differs from N1's in cell area (507,845 um2), hold (+0.044672 ns), power (36.0109 mW), setup (+0.143888 ns) and wire length (2,329,380 um).

@@ -184,7 +184,16 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0
      - 29,848 placed cells, 507,845 um2, 62%
+   * - R5
+     - release 1.2: a clean clone of cc54266 (N2's ECO margin) beside the locked files, an empty build folder, one ``make signoff`` (1 h 50 min); ``--release`` and ``--record`` (R5b) after it on the same build
+     - whole sign-off and own checks, SIGNOFF PASS
+     - +0.144 ns
+     - 0
+     - +0.045 ns
+     - 0
+     - 0
+     - 29,848 placed cells, 507,845 um2, 62.5%
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4), ``slots.rst`` (R2, R3), ``fill_margin.rst`` (N2), ``density.rst`` (R4).
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5).
