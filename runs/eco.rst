@@ -164,3 +164,5 @@ passes.
 The worst setup path of M3 ends on ``accumulator[2].mantissa[10]`` at
 +0.02 ns, and the worst hold endpoints are the program SRAM's data inputs at
 +0.05 ns.
+
+Since run N2 the ECO stage repairs setup to a margin of 0.25 ns in place of 0.05 ns, to leave room for the chip's fill; the runs above used 0.05 ns (``fill_margin.rst``).

@@ -358,4 +358,4 @@ R5b: ``signoff run signoff/kauai_dsp.toml --record --out build/signoff/record`` 
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS kauai_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The new row differs from N1's in cell area (507,845 um2), hold (+0.044672 ns), power (36.0109 mW), setup (+0.143888 ns) and wire length (2,329,380 um).
+The new row differs from N1's in cell area (507,845 um2), hold (+0.044672 ns), power (36.0109 mW), setup (+0.143888 ns) and wire length (2,329,379 um).
