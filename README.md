@@ -38,7 +38,7 @@ Release 1.2 is commit cc54266. Its run (R5 in `runs/table.rst`) cloned the commi
 - `signoff run signoff/kauai_dsp.toml --record` on the same build, beside the `--release` run (run R5b): **SIGNOFF PASS** (29 passed, `record` not applicable while writing), and it wrote R5's figures to `runs/signoff.csv`, which this repository holds.
 - Open items: none in `signoff/pending`. The limits of what was checked, the block's missing fill among them, are listed under Status.
 
-Release 1.2 differs from release 1.1 in its ECO stage alone, which now repairs setup to a margin of 0.25 ns so that the chip's fill has room (`runs/fill_margin.rst`): setup went from +0.064 to +0.144 ns, with 40 more cells. Release 1.1 (commit 3d9978d, run R3) was built in two invocations at two commits; run R4 then rebuilt its design with one `make signoff` from an empty build at 664ad6c and gave SIGNOFF PASS with every figure equal, and `--release` passed on it as well. Release 1.0 (commit 27fd0d2, run R2) fails the size check that was added after it. Release 1.2 replaces both.
+Release 1.2's design differs from release 1.1's in its ECO stage alone, which now repairs setup to a margin of 0.25 ns so that the chip's fill has room (`runs/fill_margin.rst`): setup went from +0.064 to +0.144 ns, with 40 more cells. The commits up to cc54266 also added the density and fill-margin reports and gave the two netlist checks a shared set-up file, with which R5's own checks ran. The port-cell report (`make port-cells`) and the documents were added after cc54266 and change no input of a flow stage or check. Release 1.1 (commit 3d9978d, run R3) was built in two invocations at two commits; run R4 then rebuilt its design with one `make signoff` from an empty build at 664ad6c and gave SIGNOFF PASS with every figure equal, and `--release` passed on it as well. Release 1.0 (commit 27fd0d2, run R2) fails the size check that was added after it. Release 1.2 replaces both.
 
 ## RTL freeze
 
