@@ -4,6 +4,37 @@ kauai-dsp integration
 
 The tile is delivered as one hard macro, ``kauai_dsp``, which sits between the converter front end and the host subsystem. The die is 2,355.36 x 801.36 um, about 3:1, with the input stream on the south long edge and the output stream on the north one. These notes give what the chip needs to place, power, clock, time and test it. The ports and their behaviour are in the interface specification.
 
+Release figures
+===============
+
+Release 1.2 is commit cc54266. Its release run R5 built the block with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS, and ``signoff run --release`` on the same build passed as well. Its figures, as sign-off reported them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R5
+   * - setup at the slow corner, ``clk_core`` at 8.333 ns
+     - +0.144 ns
+   * - hold, fast and slow corner
+     - +0.045 ns, +0.131 ns
+   * - port skew, clock slew, clock skew
+     - 0.155 ns, 52 ps, 0.397 ns
+   * - clock insertion at the slow corner (mean arrival)
+     - ``clk_core`` 2.018 ns, ``clk_fab`` 1.673 ns
+   * - placed cells, cell area, utilization
+     - 29,848, 507,845 um2, 62.5%
+   * - wire length, vias
+     - 2,329,379 um, 235,237
+   * - power on the FIR workload (typical corner, an estimate)
+     - 36.01 mW
+   * - static IR drop (an estimate)
+     - 0.091%, 1.10 mV
+   * - DRC, LVS, router, antennas
+     - clean
+   * - setup with 5% and 10% more wire capacitance (``make fill-margin``)
+     - +0.006 ns, -0.161 ns
+
 Pins
 ====
 
