@@ -20,7 +20,7 @@ Release 1.2 is commit cc54266. Its release run R5 built the block with one ``mak
      - +0.045 ns, +0.131 ns
    * - port skew, clock slew, clock skew
      - 0.155 ns, 52 ps, 0.397 ns
-   * - clock insertion at the slow corner (mean arrival)
+   * - clock arrival at the slow corner (sign-off's figure ``clock_arrival``)
      - ``clk_core`` 2.018 ns, ``clk_fab`` 1.673 ns
    * - placed cells, cell area, utilization
      - 29,848, 507,845 um2, 62.5%
