@@ -339,7 +339,7 @@ The worst setup path now lies inside the accumulate loop. An excerpt of sign-off
                                         9.7310   data arrival time
                                         0.1439   slack (MET)
 
-Between ``_30536_`` and ``rebuffer16457`` the path passes ten ``sg13g2_buf_1`` cells in a row, 1.12 ns in all. They were left by timing repair; whether they serve hold on this endpoint was not examined. The worst hold path at the fast corner is still ``in_data[29]`` into ``u_input_fifo.g_entry[9].word[29]``, +0.045 ns.
+Between ``_30536_`` and ``rebuffer16457`` the path passes ten ``sg13g2_buf_1`` cells in a row, 1.12 ns in all. They were left by timing repair. A timing session on R5's final database with the flow's parasitics, not committed, reported the shortest path through ``rebuffer16657`` at the fast corner with +1.323 ns of hold slack (``c_mantissa[13]`` to ``accumulator[3].mantissa[26]``), and the ten cells lie between x = 1,289 and 1,298 um and y = 510 and 518 um. They serve no hold need and drive no distance: they are delay only. Removing them needs a new run of the flow from the stage that made them and was not done. The worst hold path at the fast corner is still ``in_data[29]`` into ``u_input_fifo.g_entry[9].word[29]``, +0.045 ns.
 
 ``signoff run signoff/kauai_dsp.toml --release --out build/signoff/release`` then ran on R5's build and ended at 20:20:28:
 
