@@ -50,7 +50,7 @@ Closed: the specification and plan with the review table, the reference model, t
 
 Limits of what was checked, as the sign-off command and our scripts report them:
 
-- Setup closes with 144 ps to spare, inside the accumulate loop (`accumulator[2].exponent[7]` to `accumulator[2].mantissa[27]`), and hold with 45 ps at the fast corner on the input stream's data. The worst setup path carries a chain of ten `sg13g2_buf_1` cells (`rebuffer16653` to `rebuffer16661`, 1.12 ns at the slow corner) left by timing repair. A timing session on R5's database, not committed, found that they serve no hold need (the shortest path through them has +1.32 ns of hold slack at the fast corner) and that all ten lie within 9 um of each other, so they are delay only. Taking such chains out is the next step for setup margin and was not done.
+- Setup closes with 144 ps to spare, inside the accumulate loop (`accumulator[2].exponent[7]` to `accumulator[2].mantissa[27]`), and hold with 45 ps at the fast corner on the input stream's data. The worst setup path carries a chain of ten `sg13g2_buf_1` cells (`rebuffer16661` down to `rebuffer16653`, then `rebuffer16457`; 1.12 ns at the slow corner) left by timing repair. A timing session on R5's database, not committed, found that they serve no hold need (the shortest path through them has +1.32 ns of hold slack at the fast corner) and that all ten lie within 9 um of each other, so they are delay only. Taking such chains out is the next step for setup margin and was not done.
 - Sign-off's DRC does not check density, and the GDS carries no fill. The kit's density deck (`make density-report`, report D2 on run R5's GDS) finds every layer but GatPoly below its global minimum, so the chip's fill step must fill inside the outline (`runs/density.rst`). That fill's capacitance is not in the block's timing: setup holds to about 5% more wire capacitance on every net, judged by a uniform factor, which real fill is not (`runs/fill_margin.rst`). The SRAMs are black boxes to DRC and LVS.
 - The RTL proof rests on 20,000 random cycles for 2 of 12,235 compare points. Equivalence and the RTL proof compare with `scan_en` and `scan_mode` low only.
 - Crossings did not search the shift mode, and power leaves glitches out.
