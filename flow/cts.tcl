@@ -5,20 +5,44 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 # Every switching port gets a buffer of its own next to its pin, so that its
 # load and drive do not depend on the logic behind it. The clock ports get
-# theirs from the tree. buffer_ports passes over inputs held by case analysis
-# and inputs that already drive buffers, so any input still driving more than
-# one cell gets its buffer by name.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+# theirs from the tree. Each input gets its buffer by name, since
+# buffer_ports passes over inputs held by case analysis and inputs that
+# already drive a buffer, which may be a repeater far from the pin.
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || $port in {clk_core clk_fab}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    if {[$bterm getIoType] ne "INPUT" || $port in {clk_core clk_fab} || [$bterm getNet] eq "NULL"} continue
     regsub -all {[][]} $port _ name
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$bterm getNet] getName] \
         -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 detailed_placement
+
+# Each input's buffer is the one cell at its pin, and the chip's router and
+# timing take its gate from the abstract. Hold repair would otherwise swap it
+# for a delay cell or buffer its net, so the cell and its pin net are kept
+# from every later repair, and the cell is fixed where it was legalized.
+set input_cells 0
+set farthest 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_core clk_fab} || $net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        error "input [$bterm getName] drives [llength $loads] cells"
+    }
+    set inst [[lindex $loads 0] getInst]
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [$net getName]]
+    $inst setPlacementStatus FIRM
+    incr input_cells
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set cell [$inst getBBox]
+    set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2) \
+        + abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2)}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts "input cells: $input_cells fixed, farthest [ord::dbu_to_microns $farthest] um from its pin"
 
 # GATED BRANCHES
 # A gate's clock pin runs ahead of its registers by the latency of the tree
