@@ -139,6 +139,47 @@ if {$lef_pins ne $liberty_pins} {
     finish
 }
 
+# ANTENNA FIGURES
+# Each input must carry the gate area and each output the diffusion area of
+# the cells behind it. The Tcl getters of these areas take a C++ output
+# argument, so the block is written back as OpenROAD read it and the figures
+# are taken from that copy.
+set antenna_lef $out/kauai_dsp_antenna_$corner.lef
+odb::write_macro_lef [$master getLib] $antenna_lef
+set file [open $antenna_lef]
+set pin ""
+set model OXIDE1
+set gate_pins {}
+set diffusion_pins {}
+foreach text [split [read $file] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $text -> pin]} {
+        set model OXIDE1
+        continue
+    }
+    regexp {^\s*ANTENNAMODEL\s+(\S+)} $text -> model
+    if {[regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $text -> area] && $model eq "OXIDE1" && $area > 0} {
+        dict set gate_pins $pin $area
+    }
+    if {[regexp {^\s*ANTENNADIFFAREA\s+(\S+)} $text -> area] && $area > 0} {
+        dict set diffusion_pins $pin $area
+    }
+}
+close $file
+
+set missing 0
+foreach name [lsort -dictionary [dict keys $directions]] {
+    set direction [dict get $directions $name]
+    if {$direction eq "input" && ![dict exists $gate_pins $name]} {
+        fail "$name: input without antenna gate area in $lef"
+        incr missing
+    } elseif {$direction eq "output" && ![dict exists $diffusion_pins $name]} {
+        fail "$name: output without antenna diffusion area in $lef"
+        incr missing
+    }
+}
+line [format "Antenna figures: %d signal pins, %d with gate area, %d with diffusion area, %d missing" \
+    [dict size $directions] [dict size $gate_pins] [dict size $diffusion_pins] $missing]
+
 # WRAPPER
 # Each bus of the block becomes a port of the same name and width.
 set widths {}
