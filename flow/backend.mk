@@ -3,18 +3,19 @@
 # stages through placement. Every key starts from the placed database's key.
 CTS_KEY := $(call key,$(REPAIR_TIMING_KEY),flow/cts.tcl)
 REPAIR_POST_CTS_KEY := $(call key,$(CTS_KEY),flow/repair_post_cts.tcl)
-GLOBAL_ROUTE_KEY := $(call key,$(REPAIR_POST_CTS_KEY),flow/global_route.tcl)
+GLOBAL_ROUTE_KEY := $(call key,$(REPAIR_POST_CTS_KEY),flow/global_route.tcl flow/buffer_chains.tcl)
 DETAIL_ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl)
-FILL_KEY := $(call key,$(DETAIL_ROUTE_KEY),flow/fill.tcl)
+FILL_KEY := $(call key,$(DETAIL_ROUTE_KEY),flow/fill.tcl flow/metal_fill.tcl flow/fill_rules.json)
 FINAL_KEY := $(call key,$(FILL_KEY),flow/final.tcl flow/scale_spef.py)
 ECO_KEY := $(call key,$(FINAL_KEY),flow/eco.tcl)
 ECO_FINAL_KEY := $(call key,$(ECO_KEY),flow/eco_final.tcl)
-GDS_KEY := $(call key,$(ECO_FINAL_KEY),flow/gds.py)
+GDS_KEY := $(call key,$(ECO_FINAL_KEY),flow/gds.py flow/fill_front_end.py)
 VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_func.sdc constraints/kauai_dsp_shift.sdc)
 
 VIEWS := build/views
 
-.PHONY: cts route final eco gds views signoff check-size-faults picture-routed density-report fill-margin port-cells
+.PHONY: cts route final eco gds views signoff check-size-faults picture-routed density-report fill-margin port-cells \
+	buffer-chains fill-timing fill-timing-faults
 
 # CLOCK TREE
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/repair_timing-$(REPAIR_TIMING_KEY)
@@ -59,6 +60,9 @@ $(STAMPS)/gds-$(GDS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 	@echo "gds: flow/gds.py > $(LOGS)/6_gds.log"
 	@klayout -b -r flow/gds.py -rd def_file=$(BUILD)/7_final.def -rd gds_file=$(BUILD)/7_final.gds \
 		> $(LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
+	@echo "gds: flow/fill_front_end.py > $(LOGS)/6_gds_fill.log"
+	@klayout -b -r flow/fill_front_end.py -rd gds_file=$(BUILD)/7_final.gds \
+		> $(LOGS)/6_gds_fill.log 2>&1 || { tail -n 20 $(LOGS)/6_gds_fill.log; exit 1; }
 	@touch $@
 
 # HAND-OFF VIEWS
@@ -85,13 +89,17 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 # Sign-off reads the database after the ECO, and its whole run takes about an
 # hour, most of it DRC. Our own checks follow on the same database: floorplan,
 # scan and slot targets, the scan shift through every chain, the four-state
-# reset check and the read-back of the views. Misses stand in
+# reset check, the read-back of the views, timing with the fill extracted,
+# buffer chains and the density of the filled GDS. Misses stand in
 # signoff/pending.
 signoff: gds views
 	signoff run signoff/kauai_dsp.toml --out build/signoff/kauai_dsp
 	CHECK_DB=$(BUILD)/7_final.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-netlist NETCHECK_DB=$(BUILD)/7_final.odb
 	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory fill-timing
+	$(MAKE) --no-print-directory buffer-chains
+	$(MAKE) --no-print-directory density-report
 
 # The size is judged on a routed database only, so its fault runs on the
 # final one: a target of 25,000 cells must fail.
@@ -104,9 +112,9 @@ check-size-faults: gds
 	@echo "fault cells=25000: $$(grep -m1 '^FAIL size' $(LOGS)/fault_cells_25000.log)"
 
 # DENSITY
-# The kit's density deck on the hand-off GDS, which carries no fill: a report
-# of each layer's density for the chip's fill step, not a pass. It fails only
-# when the deck can't run or a layer's line is missing (scripts/density_report.py).
+# The kit's density deck on the hand-off GDS. Every layer that the block
+# fills must lie within its bounds, and TopMetal2 is reported only
+# (scripts/density_report.py).
 density-report: gds
 	python3 scripts/density_report.py $(BUILD)/7_final.gds kauai_dsp build/density 4
 
@@ -136,3 +144,42 @@ port-cells: eco
 picture-routed: gds
 	klayout -b -r flow/picture_routed.py -rd gds_file=$(BUILD)/7_final.gds \
 		-rd png_file=runs/kauai_dsp_routed.png > $(LOGS)/picture_routed.log 2>&1
+
+# BUFFER CHAINS
+# Fails on any chain of three or more buffers in series that only adds delay
+# (scripts/buffer_chains.tcl), timed with the final extraction.
+buffer-chains: eco
+	@mkdir -p build/chains
+	CHAINS_DB=$(BUILD)/7_final.odb CHAINS_SPEF=$(BUILD)/7_final \
+		openroad -no_init -exit -threads 4 scripts/buffer_chains.tcl > build/chains/chains.log 2>&1 \
+		|| { grep -E '^([0-9]+ |BUFFER CHAINS|FAIL)' build/chains/chains.log; tail -n 5 build/chains/chains.log; exit 1; }
+	@grep -E '^([0-9]+ |BUFFER CHAINS|PASS)' build/chains/chains.log
+
+# FILL TIMING
+# Sign-off's extraction passes over the fill, so setup and hold with fill are
+# judged here on the final database with its fill extracted as grounded metal,
+# in both modes (scripts/fill_timing.tcl). The fault run raises every
+# capacitance by 20% and must fail on slack.
+FILL_TIMING := build/fill_timing
+define fill_timing_run
+	@mkdir -p $(FILL_TIMING)
+	@for mode in func shift; do \
+		echo "fill-timing: $$mode mode > $(FILL_TIMING)/$(1)_$$mode.log"; \
+		FILL_TIMING_DB=$(BUILD)/7_final.odb FILL_TIMING_MODE=$$mode FILL_TIMING_OUT=$(FILL_TIMING)/$(1) \
+			FILL_TIMING_SCALE=$(2) openroad -no_init -exit -threads 4 scripts/fill_timing.tcl \
+			> $(FILL_TIMING)/$(1)_$$mode.log 2>&1 && echo pass > $(FILL_TIMING)/$(1)_$$mode.verdict \
+			|| echo fail > $(FILL_TIMING)/$(1)_$$mode.verdict; \
+		grep -E '^(FILL TIMING|PASS|FAIL)' $(FILL_TIMING)/$(1)_$$mode.log || tail -n 20 $(FILL_TIMING)/$(1)_$$mode.log; \
+	done
+	@rm -rf $(FILL_TIMING)/$(1)
+endef
+
+fill-timing: eco
+	$(call fill_timing_run,filled,1.0)
+	@grep -qx pass $(FILL_TIMING)/filled_func.verdict && grep -qx pass $(FILL_TIMING)/filled_shift.verdict
+
+fill-timing-faults: eco
+	$(call fill_timing_run,scaled,1.2)
+	@grep -qx fail $(FILL_TIMING)/scaled_func.verdict || { echo "fault scaled was not caught"; exit 1; }
+	@grep -q '^FAIL fill timing func: negative slack' $(FILL_TIMING)/scaled_func.log || { echo "fault scaled failed elsewhere"; exit 1; }
+	@echo "fault scaled: $$(grep -m1 '^FILL TIMING func' $(FILL_TIMING)/scaled_func.log)"

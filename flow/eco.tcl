@@ -36,6 +36,8 @@ set wire_capacitance 2.04e-4
 set_wire_rc -signal -corner slow -resistance 2.07259e-3 -capacitance [expr {$wire_capacitance * 1.12}]
 set_wire_rc -signal -corner fast -resistance 2.07259e-3 -capacitance [expr {$wire_capacitance * 0.88}]
 remove_fillers
+source flow/metal_fill.tcl
+remove_metal_fill $block
 set before [net_keys $block]
 
 global_route -start_incremental
@@ -71,6 +73,14 @@ puts "ECO: [llength $trunk] clock trunk nets"
 # 6 ps short (runs/fill_margin.rst), and 57 endpoints lie under 0.25 ns.
 repair_design -slew_margin 40 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.25 -verbose
+
+# BUFFER CHAINS
+# As at global route, chains of buffers that the setup repair strings on one
+# net are cut back to their first buffer, and the second pass does without
+# buffering (flow/buffer_chains.tcl).
+source flow/buffer_chains.tcl
+shorten_buffer_chains $block
+repair_timing -setup -setup_margin 0.25 -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 report_tns
@@ -128,5 +138,6 @@ check_antennas -report_file $reports/7_eco_antennas.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+insert_metal_fill
 
 write_db $build_dir/7_eco.odb

@@ -16,6 +16,8 @@ write_def $build_dir/$final_output.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/$final_output.v
 
 # PARASITICS
+source flow/metal_fill.tcl
+puts "final: [ground_fill [ord::get_db_block]] fill shapes extracted as grounded metal"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$final_output.spef

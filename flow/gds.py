@@ -7,6 +7,7 @@ import pya
 # INPUTS
 # def_file and gds_file are set by klayout's -rd options.
 top_name = "kauai_dsp"
+fill_name = top_name + "_DEF_FILL"
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 sram_masters = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
@@ -21,9 +22,17 @@ lef_files = [
 gds_files = [os.path.join(platform_dir, "gds", "sg13g2_stdcell.gds")] + [
     os.path.join(sram_dir, "gds", master + ".gds") for master in sram_masters
 ]
+
+# KLayout ends with status 0 on sys.exit with a message, so failures print
+# their message and exit with status 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 for path in lef_files + gds_files + [def_file]:
     if not os.path.isfile(path):
-        sys.exit("missing input: " + path)
+        fail("missing input: " + path)
 
 # DEF
 # The platform's layer map puts pin shapes on the drawing and pin datatypes
@@ -39,7 +48,18 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit("no cell " + top_name + " in " + def_file)
+    fail("no cell " + top_name + " in " + def_file)
+
+# METAL FILL
+# The reader puts the DEF's fill shapes in a cell of their own. They are
+# moved into the top cell, where sign-off expects fill and finds no cell that
+# the database lacks.
+fill = layout.cell(fill_name)
+if fill is not None:
+    for instance in list(top.each_inst()):
+        if instance.cell_index == fill.cell_index():
+            instance.flatten()
+    layout.delete_cell(fill.cell_index())
 
 # CELL LAYOUTS
 # The LEF abstracts are emptied and the kit's layouts read over them. Via
@@ -59,7 +79,7 @@ result.create_cell(top_name).copy_tree(top)
 placeholder = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
 empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not placeholder.match(cell.name)]
 if empty:
-    sys.exit("cells without layout: " + " ".join(sorted(empty)))
+    fail("cells without layout: " + " ".join(sorted(empty)))
 
 result.write(gds_file)
 print("wrote %s with %d cells" % (gds_file, result.cells()))

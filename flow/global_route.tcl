@@ -50,6 +50,15 @@ foreach {layer resistance capacitance} $wire_rc {
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -verbose
+
+# BUFFER CHAINS
+# Rebuffering the same net on pass after pass leaves strings of small
+# buffers that only add delay once the wires are extracted. Each chain is cut
+# back to its first buffer, and a second setup pass without buffering
+# recovers the slack without building new ones.
+source flow/buffer_chains.tcl
+shorten_buffer_chains [ord::get_db_block]
+repair_timing -setup -setup_margin 0.3 -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement

@@ -3,13 +3,15 @@
 Runs the density rules of the IHP SG13G2 KLayout deck (run_drc.py
 --density_only) on a GDS and prints, for each layer the deck reports, its
 global density against the deck's bounds, then the rules that the layout
-alone misses. The block carries no fill, so the chip's fill step has to
-bring each layer into its bounds; this report is the figure the chip starts
-from, not a pass of the rules.
+alone misses. The block fills Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1, and each of them must lie within its bounds. TopMetal2 is left to
+the chip and LBE is not used, so both are reported and not judged, and a
+missed rule counts only on a judged layer.
 
-Exit 0 when the deck ran to its end and every expected layer line was read,
-1 otherwise: a missing GDS, a deck that stops, or a layer line that is
-absent or unparsed is a failure, never an empty table.
+Exit 0 when the deck ran to its end, every expected layer line was read and
+every judged layer and rule passes, 1 otherwise: a missing GDS, a deck that
+stops, or a layer line that is absent or unparsed is a failure, never an
+empty table.
 
 Usage: python3 scripts/density_report.py GDS TOPCELL RUN_DIR [THREADS]
 """
@@ -23,6 +25,7 @@ import sys
 # The layers whose global density the deck reports, in its own order.
 LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4",
           "Metal5", "TopMetal1", "TopMetal2", "LBE"]
+UNJUDGED = {"TopMetal2": "TM2.", "LBE": "LBE."}
 
 DENSITY_LINE = re.compile(
     r":\s*(?P<layer>\w+)\s+Density % =\s*(?P<value>[\d.]+)%\s*"
@@ -82,6 +85,7 @@ def main():
         print("FAIL density: unread lines for " + ", ".join(missing or ["the rule list"]))
         return 1
     print(f"{'layer':<10} {'density':>8} {'min':>6} {'max':>6}  state")
+    states = {}
     for layer in LAYERS:
         value, low, high = figures[layer]
         state = "within"
@@ -89,9 +93,19 @@ def main():
             state = "below min"
         if high is not None and value > float(high):
             state = "above max"
+        states[layer] = state
+        if layer in UNJUDGED:
+            state += " (not judged)"
         print(f"{layer:<10} {value:>7.2f}% {low or '-':>6} {high or '-':>6}  {state}")
     print("rules missed by the layout alone: " + (", ".join(rules) or "none"))
-    print("DENSITY REPORT written")
+    failed = [layer for layer in LAYERS if layer not in UNJUDGED
+              and states[layer] != "within"]
+    failed += [rule for rule in rules
+               if not rule.startswith(tuple(UNJUDGED.values()))]
+    if failed:
+        print("FAIL density: " + ", ".join(failed))
+        return 1
+    print("PASS density: every layer of the block within its bounds")
     return 0
 
 

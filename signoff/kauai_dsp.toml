@@ -14,6 +14,13 @@ synth = "$flow/synth/kauai_dsp.v"
 odb = "$flow/7_final.odb"
 gds = "$flow/7_final.gds"
 
+# DECKS
+# The kit's density rules stay off. With them on, DRC holds TopMetal2 to its
+# 25% minimum (rule TM2.c), and the specification leaves TopMetal2 to the
+# chip. make density-report judges every layer that the block fills.
+[decks]
+density = false
+
 # POWER
 # Activity comes from the bench's sustained FIR workload.
 [power]
