@@ -17,11 +17,14 @@ foreach bterm [$block getBTerms] {
         -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 detailed_placement
+global_connect
 
 # Each input's buffer is the one cell at its pin, and the chip's router and
 # timing take its gate from the abstract. Hold repair would otherwise swap it
 # for a delay cell or buffer its net, so the cell and its pin net are kept
 # from every later repair, and the cell is fixed where it was legalized.
+# global_connect passes over don't-touch cells, so their supply pins are
+# connected above, first.
 set input_cells 0
 set farthest 0
 foreach bterm [$block getBTerms] {
