@@ -77,67 +77,79 @@ The block routes its signals on Metal2 to Metal5 and its grid on Metal1, Metal5 
 Fill and density
 ================
 
-The GDS carries no metal or active fill and draws no fill-exclusion layer: the rows hold plain filler cells only. The kit's density deck, run by ``make density-report`` on the GDS of the release run R5, reads these global densities over the outline:
+The block fills the layers that it owns. Metal1 to Metal5 and TopMetal1 carry metal fill (datatype 22) in the database and the GDS, placed by ``density_fill`` with the block's own rules (``flow/fill_rules.json``) 1.5 um inside the die edge. Activ filler lies in the ring between the core and the die edge only, since rows and SRAMs fill the core from edge to edge and no filler may lie over a cell. GatPoly needs none. The kit's density deck (``make density-report``) on the GDS of the release run reads:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Block alone
+     - Without fill (release 1.2)
+     - With the block's fill (release 1.3)
      - Kit's bounds
    * - Activ
      - 32.94%
+     - 36.05%
      - 35% to 55%
    * - GatPoly
+     - 22.72%
      - 22.72%
      - at least 15%
    * - Metal1
      - 27.95%
+     - 36.41%
      - 35% to 60%
    * - Metal2
      - 17.50%
+     - 38.22%
      - 35% to 60%
    * - Metal3
      - 22.55%
+     - 37.66%
      - 35% to 60%
    * - Metal4
      - 19.60%
+     - 38.16%
      - 35% to 60%
    * - Metal5
      - 13.99%
+     - 39.13%
      - 35% to 60%
    * - TopMetal1
      - 5.79%
+     - 36.01%
      - 25% to 70%
    * - TopMetal2
      - 0.00%
-     - 25% to 70%
+     - 0.00%
+     - the chip's
 
-Every layer but GatPoly is below its minimum on the block alone, and some 800 x 800 um windows of Metal2 to Metal5 are below 25%. The chip's fill step must fill the free area inside the outline as well. That fill adds capacitance that the block's sign-off extraction did not contain. ``make fill-margin`` times the final database with every wire capacitance raised by a factor; on the release run R5's database setup at the slow corner reads:
+The chip's fill step must leave Activ to TopMetal1 inside the outline as they are, and fills and routes TopMetal2 over the block. The fill keeps 0.5 to 2.0 um from other metal on Metal1 to Metal5, more on the layers of the long buses, and 4.9 um on TopMetal1.
+
+Sign-off's extraction passes over fill. The flow and ``make fill-timing`` therefore extract the fill as grounded metal, a bound above the floating fill, and the ECO stage repairs with it. The block's setup, hold and views count the fill that way (``runs/fill.rst``): the SPEF and Liberty views of release 1.3 include it. ``make fill-margin`` gives what the chip may still add above the block, TopMetal2 routing and its fill, as a uniform rise of every wire capacitance on top of the filled extraction:
 
 .. list-table::
    :header-rows: 1
 
-   * - Wire capacitance
+   * - Wire capacitance above the filled extraction
      - Setup slack
      - Endpoints below 0 ns
    * - as extracted
-     - +0.144 ns
+     - +0.073 ns
      - 0
    * - +2%
-     - +0.089 ns
+     - +0.023 ns
      - 0
    * - +5%
-     - +0.006 ns
-     - 0
+     - -0.050 ns
+     - 4
    * - +10%
-     - -0.161 ns
-     - 41
+     - -0.231 ns
+     - 52
    * - +20%
-     - -0.622 ns
-     - 333
+     - -0.743 ns
+     - 474
 
-Hold at the fast corner stays at +0.051 ns or better in all five. The ECO stage keeps a setup margin of 0.25 ns for this (``runs/fill_margin.rst``). If the chip's fill raises the block's wire capacitance by more than about 5%, the block must be timed again with the fill extracted. The density report and its fault runs are in ``runs/density.rst``.
+Hold at the fast corner stays at +0.057 ns or better in all five. If the chip's TopMetal2 raises the block's wire capacitance by more than about 3%, the block must be timed again with it extracted. The grounded fill is a bound from above, so the floating fill in silicon leaves somewhat more room.
 
 Supplies
 ========
@@ -256,7 +268,7 @@ In functional mode ``scan_en`` and ``scan_mode`` must be held low. ``out_ready``
 Views check
 -----------
 
-``make views-check`` reads the LEF and the Liberty of each corner back from ``build/views`` (``VIEWS_DIR`` selects another folder) into an OpenROAD session of its own, slow and then fast, with the block instantiated in a generated wrapper whose ports go straight to the block's pins. It fails when a view is missing, a read or the link fails, the LEF and Liberty pins differ, a port belongs to no group, or a figure is missing. For each group it prints the worst figure that the Liberty gives, its limit and the margin, and it fails on a negative margin, naming the group, figure and port.
+``make views-check`` reads the LEF and the Liberty of each corner back from ``build/views`` (``VIEWS_DIR`` selects another folder) into an OpenROAD session of its own, slow and then fast, with the block instantiated in a generated wrapper whose ports go straight to the block's pins. It fails when a view is missing, a read or the link fails, the LEF and Liberty pins differ, a port belongs to no group, a figure is missing, or a signal pin of the LEF has no antenna figures (an input without gate area, an output without diffusion area). For each group it prints the worst figure that the Liberty gives, its limit and the margin, and it fails on a negative margin, naming the group, figure and port.
 
 The clocks are set as above and reach the block's pins with no latency, so every Liberty figure counts from the clock edge at the pin. Outputs carry 20 fF. The budgets count from the mean register arrival instead, which the Liberty does not carry. The check takes the midpoint L of the shortest and longest clock tree path of the clock in its place, so for a period T, setup uncertainty u and hold uncertainty h:
 
@@ -325,10 +337,42 @@ We tested the check on views of our own, which are not the hand-off views. A cop
    fault missing_view: FAIL .../partial_views/kauai_dsp_fast.lib does not exist
    fault tight_budget: FAIL status outputs: clock to output, max of 3.650 ns at st_pc[4] breaks the budget (at most 1.969 ns)
 
+A third fault, ``no_antenna``, strips every antenna line from a copy of the LEF. On views written from run R5's database with the antenna figures added, all three failed, each with its own message:
+
+::
+
+   fault missing_view: FAIL .../partial_views/kauai_dsp_fast.lib does not exist
+   fault tight_budget: FAIL status outputs: clock to output, max of 3.680 ns at st_pc[6] breaks the budget (at most 1.759 ns)
+   fault no_antenna: FAIL clk_core: input without antenna gate area in .../no_antenna_views/kauai_dsp.lef
+
 Antenna data at the pins
 ========================
 
-The LEF abstract that ``write_abstract_lef`` writes carries no antenna data: no pin has an ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or ``ANTENNAMODEL``. The block's own antenna check covers its wires only, so the chip's router sees the block's input pins as carrying no gate and will not protect its own wires to them. In the final database of the release run R5, as ``make port-cells`` lists it, each input pin drives one cell next to the pin, and 11 of them also carry an antenna diode (``sg13g2_antennanp``) that the block's repair placed there. The cells behind the inputs are ``sg13g2_dlygate4sd3_1`` hold delay cells (19 pins) and buffers from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` (31 pins), and every output is driven by an ``sg13g2_buf_4``. The smallest gate behind an input is 0.1092 um2 on Metal1 (the kit's LEF for ``sg13g2_dlygate4sd3_1``). The chip should check its wires to the input pins against that gate area, or give each such net a diode near the pin. The cell behind a pin can change with every repair, so these figures hold for the release database only.
+Each signal input drives one ``sg13g2_buf_4`` placed next to its pin, fixed and kept from every repair since the clock tree stage, and the clock pins drive the ``sg13g2_buf_16`` roots of the block's trees. Every output is driven by an ``sg13g2_buf_4``. The LEF gives each signal pin its antenna figures, taken from the final database by ``make views``, in the OXIDE1 model and on the pin's layer (Metal2, or Metal3 on the short edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Cell at the pin
+     - ``ANTENNAGATEAREA``
+     - ``ANTENNADIFFAREA``
+   * - 48 signal inputs (36 on Metal2, 12 on Metal3)
+     - ``sg13g2_buf_4``
+     - 0.3146 um2
+     - none
+   * - ``clk_core``, ``clk_fab`` (Metal3)
+     - ``sg13g2_buf_16``
+     - 1.4508 um2
+     - none
+   * - 56 outputs (34 on Metal2, 22 on Metal3)
+     - ``sg13g2_buf_4``
+     - none
+     - 1.4136 um2
+
+No input carries an antenna diode of the block. The chip must keep the ratio of its own wire on each input pin to 0.3146 um2 of gate within the kit's antenna rules, or place a diode near the pin. ``make views-check`` reads the LEF back and fails on a signal pin without its figures.
+
+No ``ANTENNAPARTIALMETALAREA`` is given, so the chip's router counts only its own metal to each pin. The block's own antenna check covers the wires inside the outline.
 
 Scan
 ====
@@ -497,13 +541,13 @@ Hand-off views
    * - ``kauai_dsp.gds``
      - layout
    * - ``kauai_dsp.lef``
-     - abstract, pins and obstructions
+     - abstract, pins with their antenna figures, and obstructions
    * - ``kauai_dsp_slow.lib``, ``kauai_dsp_fast.lib``
      - timing models at the slow and fast corners
    * - ``kauai_dsp.v``, ``kauai_dsp_power.v``
      - final netlist without and with supply pins, fill left out
    * - ``kauai_dsp_slow.spef``, ``kauai_dsp_fast.spef``
-     - extraction with the capacitance scaled by 1.12 and 0.88, as sign-off scales it
+     - extraction with the block's fill as grounded metal, the capacitance scaled by 1.12 and 0.88 as sign-off scales it
    * - ``kauai_dsp_func.sdc``, ``kauai_dsp_shift.sdc``
      - constraints of the two modes
 

@@ -73,3 +73,31 @@ Fix
 Both stages now run the setup repair twice (``flow/global_route.tcl``, ``flow/eco.tcl``). After the first pass, with buffering, every chain is cut back to its first buffer, which takes the loads of the last. The first buffer keeps the driver's light load that the repair was after, and the rest of the chain goes. The second pass runs with ``-skip_buffering``, so it cannot build a new chain, and recovers what the cut cost by sizing, pin swaps and cloning. ``remove_buffers`` serves at global route but stops inside the ECO's incremental route, so both stages cut the chains by database edits (``shorten_buffer_chains``): the chain's wires are destroyed, the loads move to the first buffer's output, and the other buffers and their nets are deleted. The incremental router follows the edits and routes the changed nets again.
 
 ``make signoff`` runs ``make buffer-chains`` on the final database.
+
+Results
+=======
+
+In run R6, the first whole run with the change, global route cut one chain (``BUFFER CHAINS: 1 chains shortened by 3 buffers``) and the ECO three (``BUFFER CHAINS: 3 chains shortened by 18 buffers``), and the check on the final database found none:
+
+::
+
+   BUFFER CHAINS: 0 delay-only chains, 0 buffers
+   PASS buffer chains
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R5
+     - R6
+   * - delay-only chains, their buffers
+     - 3, 18
+     - 0, 0
+   * - setup at sign-off's slow corner
+     - +0.144 ns
+     - +0.1215 ns
+   * - worst setup path
+     - ``accumulator[2].exponent[7]`` to ``accumulator[2].mantissa[27]``, through ten ``buf_1`` in a row
+     - ``accumulator[2].exponent[6]`` to ``accumulator[3].mantissa[5]``, with at most two buffers in a row (``rebuffer16661``, ``buf_8``, then ``rebuffer16413``, ``buf_1``)
+
+R6 also carries the fill, whose grounded extraction the ECO repaired against, so the setup figures of the two runs differ by more than the chains (``fill.rst``). The release run's figures are in ``signoff.rst``.

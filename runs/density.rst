@@ -30,7 +30,23 @@ The flow draws no fill: the fill stage places filler cells in the rows only, and
 State
 =====
 
-Not fixed in the block. The chip's fill step has to bring each layer into its bounds over the block's outline, and fill placed there adds capacitance that the block's sign-off extraction did not contain. With the ECO's setup margin of 0.25 ns, setup holds up to about 5% more wire capacitance on every net (``fill_margin.rst``). The integration notes say so under Fill and density. This is an open item of the hand-off, not a pass.
+Fixed in release 1.3: the block fills Activ and Metal1 to TopMetal1 itself (``fill.rst``), and ``make density-report`` now fails on any of those layers outside its bounds, or on a missed rule of one of them. TopMetal2 is left to the chip and is reported without a verdict. Report D3 ran the script on the GDS of run R6, the first whole run with the fill:
+
+::
+
+   layer       density    min    max  state
+   Activ        36.05%  35.00  55.00  within
+   GatPoly      22.72%  15.00      -  within
+   Metal1       36.41%  35.00  60.00  within
+   Metal2       38.22%  35.00  60.00  within
+   Metal3       37.66%  35.00  60.00  within
+   Metal4       38.16%  35.00  60.00  within
+   Metal5       39.13%  35.00  60.00  within
+   TopMetal1    36.01%  25.00  70.00  within
+   TopMetal2     0.00%  25.00  70.00  below min (not judged)
+   LBE           0.00%      -  20.00  within (not judged)
+   rules missed by the layout alone: TM2.c
+   PASS density: every layer of the block within its bounds
 
 Fault runs
 ==========
@@ -44,3 +60,9 @@ The script fails when the deck can't give its figures. Both runs below exited 1:
 
    $ python3 scripts/density_report.py <run N1's GDS> no_such_cell /tmp/dens_bad2 2
    FAIL density: the deck did not run to its end
+
+With the verdict added, the script also failed on R5's unfilled GDS, naming every filled layer and its rules:
+
+::
+
+   FAIL density: Activ, Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, AFil.g, M1.j, M2.j, M2Fil.h, M3.j, M3Fil.h, M4.j, M4Fil.h, M5.j, M5Fil.h, TM1.c

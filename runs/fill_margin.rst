@@ -89,3 +89,38 @@ On run N2's final database:
 Setup now holds up to about 5% more wire capacitance on every net, against about 2% before.
 
 Run F3 ran ``make fill-margin`` on the final database of the release run R5, which built the same ECO from an empty build folder. Every line equals F2's. Beyond that the block needs the chip's own timing with its fill, and the integration notes say so.
+
+Run F4: above the block's own fill
+==================================
+
+From release 1.3 the block carries its own fill on Activ to TopMetal1 (``fill.rst``), and the flow's final extraction counts that fill as grounded metal. ``make fill-margin`` therefore scales a filled extraction, and its factors stand for what the chip still adds above the block: TopMetal2 routing and its fill. On run R6's final database:
+
+::
+
+   FILL MARGIN factor 1.00: setup 0.073 ns (slow), hold 0.057 ns (fast)
+   FILL MARGIN factor 1.00 endpoints: 0 under 0.0 ns, 2 under 0.1 ns, 4 under 0.2 ns, 7 under 0.25 ns, 156 under 0.4 ns
+   FILL MARGIN factor 1.02: setup 0.023 ns (slow), hold 0.058 ns (fast)
+   FILL MARGIN factor 1.05: setup -0.050 ns (slow), hold 0.059 ns (fast)
+   FILL MARGIN factor 1.10: setup -0.231 ns (slow), hold 0.061 ns (fast)
+   FILL MARGIN factor 1.20: setup -0.743 ns (slow), hold 0.064 ns (fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire capacitance
+     - F2 (N2, no fill)
+     - F4 (R6, the block's fill as grounded metal)
+   * - as extracted
+     - +0.144 ns
+     - +0.073 ns
+   * - +2%
+     - +0.089 ns
+     - +0.023 ns
+   * - +5%
+     - +0.006 ns
+     - -0.050 ns
+   * - +10%
+     - -0.161 ns
+     - -0.231 ns
+
+The grounded fill took 71 ps of the margin that the ECO kept, and setup now holds to about 3% more wire capacitance above the filled block. TopMetal2 lies above TopMetal1 and couples to the block's signal wires through it only at some distance, so its share should be small, but it was not extracted. The grounded fill is itself a bound from above, so the floating fill in silicon leaves more.

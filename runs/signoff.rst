@@ -359,3 +359,17 @@ R5b: ``signoff run signoff/kauai_dsp.toml --record --out build/signoff/record`` 
    SIGNOFF PASS kauai_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The new row differs from N1's in cell area (507,845 um2), hold (+0.044672 ns), power (36.0109 mW), setup (+0.143888 ns) and wire length (2,329,379 um).
+
+R6: release 1.3, first run
+==========================
+
+R6 cloned e7688b4 beside the locked files, linked an empty build folder and ran ``make signoff`` once, from 00:28:30 UTC on 2026-12-21. The commit gives every signal input a fixed cell at its pin, writes the pins' antenna figures into the LEF, cuts delay-only buffer chains back at global route and in the ECO, and fills the block. Sign-off failed on two checks with one cause:
+
+::
+
+   FAIL  grid         6 of 7 items passed, 96 s
+           fail pins: 96 supply pins are on no net of their kind (global_connect ties cells that were added late): in_valid_buffer15980/VDD, in_valid_buffer15980/VSS, rst_fab_n_buffer15983/VDD, rst_fab_n_buffer15983/VSS, in_tag_0__buffer15978/VDD and 91 more
+   ERROR ir           0 of 1 items passed, 499 s
+           error run: the current of in_valid_buffer15980, rst_fab_n_buffer15983, in_tag_0__buffer15978 and 45 more cannot be counted, since their supply pins are on no supply net
+
+The clock tree stage made the 48 input cells don't-touch before any ``global_connect`` had tied their supply pins, and ``global_connect`` passes over don't-touch cells (``[WARNING ODB-0383] in_data_25__buffer15963 is marked do not touch and will be skipped in global connections.``). The stage now connects them first (commit 518fedf). Everything else that R6's sign-off ran passed: setup +0.1215 ns at the slow corner, hold +0.0476 ns at the fast one, routing, antennas and LVS with the fill in the database and the GDS. Our own checks on R6's database, run by hand beside it: ``make buffer-chains`` passed with no chain, ``make fill-timing`` passed (func +0.073 ns setup and +0.057 ns hold, shift +5.594 ns and +0.058 ns), and the density report passed (report D3, ``density.rst``).

@@ -193,7 +193,25 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0
      - 29,848 placed cells, 507,845 um2, 62.5%
+   * - E6
+     - R5's routed database through the new fill, final and ECO stages: metal fill before the final extraction, which counts it as grounded metal, and buffer chains cut back in the ECO (``fill.rst``, ``buffer_chains.rst``)
+     - ECO and final extraction with the fill (the flow's own reports)
+     - +0.10 ns
+     - 0
+     - +0.05 ns
+     - 0
+     - 0
+     -
+   * - R6
+     - release 1.3 candidate: a clean clone of e7688b4 (fixed input cells, antenna figures in the LEF, buffer chains cut back at global route and in the ECO, fill in the block) beside the locked files, an empty build folder, one ``make signoff``
+     - whole sign-off: SIGNOFF FAIL on ``grid`` and ``ir``, the 48 input cells' supply pins on no net
+     - +0.122 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0
+     -
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5).
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6).

@@ -67,9 +67,9 @@ Limits of what was checked, as the sign-off command and our scripts report them:
 | testbench, one top module with nine runs | `tb/`, cases in `tests/cases/` |
 | reference model, assembler and case generator | `model/` |
 | constraints of the modes `func` and `shift` | `constraints/` |
-| synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts | `flow/` |
+| synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill and ECO scripts | `flow/` |
 | slice placement script | `flow/slices.tcl` |
-| netlist checks (scan shift, four-state reset) and the parasitic correlation | `scripts/` |
+| netlist checks (scan shift, four-state reset), fill timing, buffer chains, density and the parasitic correlation | `scripts/` |
 | sign-off configuration, locked limits, pending list | `signoff/` |
 | plan, interface specification, review table, integration notes | `doc/` |
 | run tables, run records, sign-off record, layout pictures | `runs/` |
@@ -86,11 +86,13 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make ci` | the test command: bench, coverage and mutants, the flow through global placement with its checks, and sign-off's early checks |
 | `make place` | synthesis, floorplan, scan, power grid, slices and placement, each stage keyed on its inputs' content |
 | `make eco`, `make gds`, `make views` | clock trees, routing, fill, the ECO stage, GDS and the hand-off views in `build/views/` |
-| `make signoff` | the whole flow, the whole sign-off run and our own checks on the database after the ECO |
+| `make signoff` | the whole flow, the whole sign-off run and our own checks on the database after the ECO, fill timing, buffer chains and density included |
 | `make check-floorplan`, `make check-netlist`, `make views-check` | floorplan, scan and slot targets; scan shift and four-state checks; the views read back against the port budgets |
 | `make check-size-faults` | the size check on the final database with a wrong target, which must fail |
-| `make fill-margin` | setup and hold of the final database with 0 to 20% more wire capacitance, for the chip's fill |
-| `make port-cells` | the cells behind the signal ports of the final database, for the pins' antenna state |
-| `make density-report` | the kit's density deck on the hand-off GDS, each layer's density against its bounds (a report: the block carries no fill) |
+| `make fill-timing`, `make fill-timing-faults` | setup and hold of the final database in both modes with its fill extracted as grounded metal; the fault run raises every capacitance by 20% and must fail |
+| `make buffer-chains` | the chains of three or more buffers on the final database, failing on one that only adds delay |
+| `make density-report` | the kit's density deck on the hand-off GDS, failing on a filled layer outside its bounds |
+| `make fill-margin` | setup and hold of the final database with 0 to 20% more wire capacitance on top of the block's fill, for what the chip adds above it |
+| `make port-cells` | the cells behind the signal ports of the final database |
 | `make picture-routed` | the routed layout picture from the hand-off GDS |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the model |
