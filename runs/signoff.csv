@@ -3,7 +3,7 @@ kauai_dsp,bench_fir128_cycles_per_output,130
 kauai_dsp,cell_area_um2,507845
 kauai_dsp,core_area_um2,1.81837e+06
 kauai_dsp,die_area_um2,1.88749e+06
-kauai_dsp,excepted_endpoints,382
+kauai_dsp,excepted_endpoints,378
 kauai_dsp,exceptions,16
 kauai_dsp,hold_slack_ns,0.044672
 kauai_dsp,max_delays_ns,8
