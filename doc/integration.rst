@@ -7,33 +7,33 @@ The tile is delivered as one hard macro, ``kauai_dsp``, which sits between the c
 Release figures
 ===============
 
-Release 1.2 is commit cc54266. Its release run R5 built the block with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS, and ``signoff run --release`` on the same build passed as well. Its figures, as sign-off reported them:
+Release 1.3 is commit 24ef667. Its release run R7 built the block with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS, and ``signoff run --release`` on the same build passed as well. Its figures, as sign-off and our checks reported them:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - R5
+     - R7
    * - setup at the slow corner, ``clk_core`` at 8.333 ns
-     - +0.144 ns
+     - +0.121 ns (sign-off, without fill), +0.073 ns (fill as grounded metal)
    * - hold, fast and slow corner
-     - +0.045 ns, +0.131 ns
+     - +0.048 ns, +0.127 ns (sign-off); +0.057 ns at the fast corner with the fill
    * - port skew, clock slew, clock skew
-     - 0.155 ns, 52 ps, 0.397 ns
+     - 0.154 ns, 61 ps, 0.379 ns
    * - clock arrival at the slow corner (sign-off's figure ``clock_arrival``)
-     - ``clk_core`` 2.018 ns, ``clk_fab`` 1.673 ns
+     - ``clk_core`` 2.014 ns, ``clk_fab`` 1.687 ns
    * - placed cells, cell area, utilization
-     - 29,848, 507,845 um2, 62.5%
+     - 29,828, 507,988 um2, 62.5%
    * - wire length, vias
-     - 2,329,379 um, 235,237
+     - 2,329,699 um, 235,425
    * - power on the FIR workload (typical corner, an estimate)
-     - 36.01 mW
+     - 36.02 mW (12.29 mW clock, 9.01 mW SRAMs)
    * - static IR drop (an estimate)
-     - 0.091%, 1.10 mV
+     - 0.092% (1.11 mV)
    * - DRC, LVS, router, antennas
-     - clean
-   * - setup with 5% and 10% more wire capacitance (``make fill-margin``)
-     - +0.006 ns, -0.161 ns
+     - clean, with the fill
+   * - setup with 2% and 5% more wire capacitance above the block's fill (``make fill-margin``)
+     - +0.023 ns, -0.050 ns
 
 Pins
 ====
@@ -291,7 +291,7 @@ The scan groups use the 40 ns shift period. The views are written in the functio
 Port figures of the release views
 ---------------------------------
 
-Margins in ns that ``make views-check`` printed on the views of the release run R5 (commit cc54266), the smaller of the two groups where a row names both domains:
+Margins in ns that ``make views-check`` printed on the views of the release run R7 (commit 24ef667), the smaller of the two groups where a row names both domains:
 
 .. list-table::
    :header-rows: 1
@@ -302,30 +302,30 @@ Margins in ns that ``make views-check`` printed on the views of the release run 
      - Fast corner margin
    * - stream inputs
      - setup, hold
-     - 6.449, 0.287
-     - 8.965, 0.102
+     - 6.070, 0.336
+     - 8.848, 0.118
    * - stream outputs
      - clock to output, latest and earliest
-     - 10.026, 0.376
-     - 10.918, 0.112
+     - 10.043, 0.397
+     - 10.928, 0.124
    * - status outputs
      - clock to output, latest and earliest
-     - 1.879, 1.028
-     - 3.127, 0.379
+     - 1.943, 1.115
+     - 3.135, 0.406
    * - scan in, both domains
      - setup, hold
-     - 28.560, 0.356
-     - 29.090, 0.142
+     - 28.397, 0.515
+     - 28.985, 0.150
    * - scan out, both domains
      - clock to output, latest and earliest
-     - 25.994, 1.587
-     - 28.445, 0.573
+     - 25.636, 1.697
+     - 28.330, 0.587
    * - clock insertion
      - shortest and longest
-     - ``clk_core`` 1.316 to 2.035, ``clk_fab`` 1.273 to 1.474
-     - ``clk_core`` 0.601 to 0.894, ``clk_fab`` 0.617 to 0.728
+     - ``clk_core`` 1.342 to 2.058, ``clk_fab`` 1.305 to 1.509
+     - ``clk_core`` 0.616 to 0.909, ``clk_fab`` 0.627 to 0.744
 
-The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The smallest port hold margin is 0.102 ns, on ``in_data[26]`` at the fast corner. The whole block met hold at the fast corner by +0.045 ns in run R5.
+The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The smallest port hold margin is 0.118 ns, on ``in_data[29]`` at the fast corner. With every input behind its own fixed ``sg13g2_buf_4``, the stream inputs' setup margin fell from 6.449 to 6.070 ns at the slow corner and their hold margin rose from 0.102 to 0.118 ns at the fast one against release 1.2. The whole block met hold at the fast corner by +0.048 ns in run R7.
 
 Fault runs
 ----------

@@ -41,3 +41,42 @@ Not written
 
 - No ``ANTENNAPARTIALMETALAREA``: the block's own wire area to each pin is not given, so the chip's tool counts only its own metal. The cells sit next to the pins, but the wires were not measured.
 - The figures are given on the pin's layer only. Whether a pin's route inside the block climbs above that layer before it reaches the gate or diode was not checked.
+
+Release run
+===========
+
+In the release run R7 every input pin drives its own cell and no diode, and ``make port-cells`` listed 48 inputs on ``sg13g2_buf_4``, the two clocks on ``sg13g2_buf_16`` and every output on an ``sg13g2_buf_4``. The views stage wrote:
+
+::
+
+   antenna in_valid       input  gate   0.3146 diffusion   0.0000 Metal2: sg13g2_buf_4/A
+   antenna clk_core       input  gate   1.4508 diffusion   0.0000 Metal3: sg13g2_buf_16/A
+   antenna out_data[0]    output gate   0.0000 diffusion   1.4136 Metal2: sg13g2_buf_4/X
+   antenna st_pc[0]       output gate   0.0000 diffusion   1.4136 Metal3: sg13g2_buf_4/X
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - R5 (release 1.2)
+     - R7 (release 1.3)
+   * - cells behind the 48 signal inputs
+     - 19 ``dlygate4sd3_1``, 29 buffers from ``buf_1`` to ``buf_8``, moved by each repair
+     - 48 ``buf_4``, fixed
+   * - smallest input gate area
+     - 0.1092 um2
+     - 0.3146 um2
+   * - inputs with a diode of the block
+     - 11
+     - 0
+   * - antenna figures in the LEF
+     - none
+     - 106 of 106 signal pins
+
+``make views-check-faults`` on R7's views failed each fault with its own message:
+
+::
+
+   fault missing_view: FAIL build/views_check/partial_views/kauai_dsp_fast.lib does not exist
+   fault tight_budget: FAIL status outputs: clock to output, max of 3.640 ns at st_pc[6] breaks the budget (at most 1.783 ns)
+   fault no_antenna: FAIL clk_core: input without antenna gate area in build/views_check/no_antenna_views/kauai_dsp.lef

@@ -30,7 +30,7 @@ The flow draws no fill: the fill stage places filler cells in the rows only, and
 State
 =====
 
-Fixed in release 1.3: the block fills Activ and Metal1 to TopMetal1 itself (``fill.rst``), and ``make density-report`` now fails on any of those layers outside its bounds, or on a missed rule of one of them. TopMetal2 is left to the chip and is reported without a verdict. Report D3 ran the script on the GDS of run R6, the first whole run with the fill:
+Fixed in release 1.3: the block fills Activ and Metal1 to TopMetal1 itself (``fill.rst``), and ``make density-report`` now fails on any of those layers outside its bounds, or on a missed rule of one of them. TopMetal2 is left to the chip and is reported without a verdict. Report D3 ran the script on the GDS of run R6, the first whole run with the fill, and ``make signoff`` in the release run R7 gave the same figures to the hundredth (report D4):
 
 ::
 

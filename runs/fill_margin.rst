@@ -124,3 +124,5 @@ From release 1.3 the block carries its own fill on Activ to TopMetal1 (``fill.rs
      - -0.231 ns
 
 The grounded fill took 71 ps of the margin that the ECO kept, and setup now holds to about 3% more wire capacitance above the filled block. TopMetal2 lies above TopMetal1 and couples to the block's signal wires through it only at some distance, so its share should be small, but it was not extracted. The grounded fill is itself a bound from above, so the floating fill in silicon leaves more.
+
+Run F5 ran ``make fill-margin`` on the final database of the release run R7, which rebuilt R6's design with the input cells' supply pins connected. Every line equals F4's.

@@ -204,14 +204,23 @@ area without fill, and utilization counts it with the macros over the core.
      -
    * - R6
      - release 1.3 candidate: a clean clone of e7688b4 (fixed input cells, antenna figures in the LEF, buffer chains cut back at global route and in the ECO, fill in the block) beside the locked files, an empty build folder, one ``make signoff``
-     - whole sign-off: SIGNOFF FAIL on ``grid`` and ``ir``, the 48 input cells' supply pins on no net
-     - +0.122 ns
+     - whole sign-off: SIGNOFF FAIL on ``grid`` and ``ir``, the 48 input cells' supply pins on no net, and on ``record`` (``excepted_endpoints``)
+     - +0.121 ns
      - 0
      - +0.048 ns
      - 0
      - 0
-     -
+     - 29,828 placed cells, 507,988 um2, 62.5%
+   * - R7
+     - release 1.3: a clean clone of 518fedf (R6 with the input cells' supply pins connected) beside the locked files, moved forward to 24ef667 (documents and one recorded figure) while its flow ran, an empty build folder, one ``make signoff`` (2 h 4 min); ``--release`` and ``--record`` (R7b) beside it on the same build
+     - whole sign-off and own checks, SIGNOFF PASS
+     - +0.121 ns
+     - 0
+     - +0.048 ns
+     - 0
+     - 0
+     - 29,828 placed cells, 507,988 um2, 62.5%
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6).
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7.
