@@ -172,12 +172,12 @@ The block has one supply, ``VDD`` at 1.2 V nominal, and one ground, ``VSS``. The
      - 2.2 um
      - x = 23.68 + 75.6 k um, k = 0 to 30
 
-The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 36.01 mW on the FIR workload at the typical corner in the release run R5, about 30 mA at 1.2 V. The figure is an estimate: the SRAMs' 9.01 mW of it comes from their Liberty models, and glitches are not counted.
+The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 36.02 mW on the FIR workload at the typical corner in the release run R7, about 30 mA at 1.2 V. The figure is an estimate: the SRAMs' 9.01 mW of it comes from their Liberty models, and glitches are not counted.
 
 Static IR drop
 --------------
 
-The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.091% (1.10 mV) in the release run R5. It is an estimate, since the currents come from the power figure above.
+The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.092% (1.11 mV) in the release run R7. It is an estimate, since the currents come from the power figure above.
 
 The chip adds the drop of its own grid from its supply pads to the straps. If the chip allows D% from pad to cell, its grid down to the block's pins may use D% less the 3%, whatever the block measured. The block's figure assumes every strap is fed, so the chip must connect all 31 straps of each net.
 
@@ -337,7 +337,7 @@ We tested the check on views of our own, which are not the hand-off views. A cop
    fault missing_view: FAIL .../partial_views/kauai_dsp_fast.lib does not exist
    fault tight_budget: FAIL status outputs: clock to output, max of 3.650 ns at st_pc[4] breaks the budget (at most 1.969 ns)
 
-A third fault, ``no_antenna``, strips every antenna line from a copy of the LEF. On views written from run R5's database with the antenna figures added, all three failed, each with its own message:
+A third fault, ``no_antenna``, strips every antenna line from a copy of the LEF. On views written from run R5's database with the antenna figures added, all three failed, each with its own message, and they failed the same way on the release run R7's views (``runs/antenna_lef.rst``):
 
 ::
 
