@@ -100,4 +100,4 @@ In run R6, the first whole run with the change, global route cut one chain (``BU
      - ``accumulator[2].exponent[7]`` to ``accumulator[2].mantissa[27]``, through ten ``buf_1`` in a row
      - ``accumulator[2].exponent[6]`` to ``accumulator[3].mantissa[5]``, with at most two buffers in a row (``rebuffer16661``, ``buf_8``, then ``rebuffer16413``, ``buf_1``)
 
-R6 also carries the fill, whose grounded extraction the ECO repaired against, so the setup figures of the two runs differ by more than the chains (``fill.rst``). The release run's figures are in ``signoff.rst``.
+R6 also carries the fill, whose grounded extraction the ECO repaired against, so the setup figures of the two runs differ by more than the chains (``fill.rst``). The release run R7 rebuilt R6's design with the input cells' supply pins connected; its flow cut the same chains, ``make buffer-chains`` passed with none, and sign-off read the same +0.1215 ns (``signoff.rst``).

@@ -89,6 +89,12 @@ Timing with fill
    FILL TIMING func: setup -0.788 ns (slow) at u_datapath.u_address_unit.current[31]$_DFF_P_/D, hold 0.055 ns (fast) ... with capacitance times 1.2
    FAIL fill timing func: negative slack
 
+On the release run R7's final database the same fault failed too (``make fill-timing-faults``):
+
+::
+
+   fault scaled: FILL TIMING func: setup -0.743 ns (slow) at u_datapath.u_multiplier.x1_partial[17]$_DFF_P_/D, hold 0.064 ns (fast) at u_input_fifo.g_entry[9].word[29]$_DFF_P_/D with capacitance times 1.2
+
 The rules were judged on R5's final database, filled and timed without any new repair:
 
 .. list-table::
@@ -115,6 +121,15 @@ Run E6 took R5's routed database through the new fill, final and ECO stages (wit
 
    FILL TIMING func: setup 0.102 ns (slow) at u_datapath.u_accumulator.accumulator[2].mantissa[10]$_DFF_P_/D, hold 0.054 ns (fast) at u_input_fifo.g_entry[9].word[29]$_DFF_P_/D
    FILL TIMING shift: setup 5.513 ns (slow) at u_output_fifo.read_data[12]$_DFF_P_/D, hold 0.054 ns (fast) at u_input_fifo.g_entry[9].word[29]$_DFF_P_/D
+
+In the release run R7, ``make signoff`` ran the same check on the final database (``runs/signoff.rst``):
+
+::
+
+   FILL TIMING func: setup 0.073 ns (slow) at u_datapath.u_accumulator.accumulator[3].mantissa[5]$_DFF_P_/D, hold 0.057 ns (fast) at u_prog_ram.u_macro/A_DIN[9]
+   FILL TIMING shift: setup 5.594 ns (slow) at u_output_fifo.read_data[12]$_DFF_P_/D, hold 0.058 ns (fast) at u_prog_ram.u_macro/A_DIN[9]
+
+Sign-off's own extraction of that database, which leaves the fill out, reads +0.121 ns, so the fill as grounded metal costs the worst path 48 ps there. Sign-off's ``drc`` (main and extra rules), ``lvs`` and ``routing`` passed on R7's filled database and GDS.
 
 Decks
 =====
