@@ -102,10 +102,13 @@ $(STAMPS)/repair_timing-$(REPAIR_TIMING_KEY): $(STAMPS)/detail_place-$(DETAIL_PL
 	$(call stage,repair_timing,3_7_place)
 
 # CI
-# The bench, coverage, mutants and the design checks first, then the flow through global
-# placement with its own checks, then sign-off's early checks on the result.
+# The bench, coverage, mutants and the design checks first, then ECO 1's
+# bench on its patched copy, then the flow through global placement with its
+# own checks, then sign-off's early checks on the result.
 ci:
 	signoff run signoff/kauai_dsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory eco1-source
+	signoff run signoff/kauai_dsp_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/kauai_dsp.toml --early $(BUILD)/3_4_global_place.odb
 
@@ -148,3 +151,4 @@ clean-flow:
 include flow/checks.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/eco1.mk

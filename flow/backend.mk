@@ -14,7 +14,12 @@ VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_fu
 
 VIEWS := build/views
 
-.PHONY: cts route final eco gds views signoff check-size-faults picture-routed density-report fill-margin port-cells \
+# The own checks read the final database, GDS and extraction in FINAL, the
+# base's by default and ECO 1's when its sign-off runs them.
+FINAL ?= $(BUILD)
+CHECKS_OUT ?= build
+
+.PHONY: cts route final eco gds views signoff signoff-base check-size-faults picture-routed density-report fill-margin port-cells \
 	buffer-chains fill-timing fill-timing-faults
 
 # CLOCK TREE
@@ -86,13 +91,17 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 	@touch $@
 
 # SIGN-OFF
-# Sign-off reads the database after the ECO, and its whole run takes about an
-# hour, most of it DRC. Our own checks follow on the same database: floorplan,
-# scan and slot targets, the scan shift through every chain, the four-state
-# reset check, the read-back of the views, timing with the fill extracted,
-# buffer chains and the density of the filled GDS. Misses stand in
-# signoff/pending.
-signoff: gds views
+# Both levels are built first: the base, and ECO 1 on it. Sign-off then
+# reads each final database, the two runs side by side, and each run takes
+# about an hour, most of it DRC. Our own checks follow on the same database:
+# floorplan, scan and slot targets, the scan shift through every chain, the
+# four-state reset check, the read-back of the views, timing with the fill
+# extracted, buffer chains and the density of the filled GDS. Misses stand
+# in signoff/pending.
+signoff: gds views eco1-gds eco1-views
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco1
+
+signoff-base:
 	signoff run signoff/kauai_dsp.toml --out build/signoff/kauai_dsp
 	CHECK_DB=$(BUILD)/7_final.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-netlist NETCHECK_DB=$(BUILD)/7_final.odb
@@ -116,7 +125,7 @@ check-size-faults: gds
 # fills must lie within its bounds, and TopMetal2 is reported only
 # (scripts/density_report.py).
 density-report: gds
-	python3 scripts/density_report.py $(BUILD)/7_final.gds kauai_dsp build/density 4
+	python3 scripts/density_report.py $(FINAL)/7_final.gds kauai_dsp $(CHECKS_OUT)/density 4
 
 # FILL MARGIN
 # Setup and hold of the final database with every wire capacitance raised by
@@ -148,24 +157,25 @@ picture-routed: gds
 # BUFFER CHAINS
 # Fails on any chain of three or more buffers in series that only adds delay
 # (scripts/buffer_chains.tcl), timed with the final extraction.
+CHAINS = $(CHECKS_OUT)/chains
 buffer-chains: eco
-	@mkdir -p build/chains
-	CHAINS_DB=$(BUILD)/7_final.odb CHAINS_SPEF=$(BUILD)/7_final \
-		openroad -no_init -exit -threads 4 scripts/buffer_chains.tcl > build/chains/chains.log 2>&1 \
-		|| { grep -E '^([0-9]+ |BUFFER CHAINS|FAIL)' build/chains/chains.log; tail -n 5 build/chains/chains.log; exit 1; }
-	@grep -E '^([0-9]+ |BUFFER CHAINS|PASS)' build/chains/chains.log
+	@mkdir -p $(CHAINS)
+	CHAINS_DB=$(FINAL)/7_final.odb CHAINS_SPEF=$(FINAL)/7_final \
+		openroad -no_init -exit -threads 4 scripts/buffer_chains.tcl > $(CHAINS)/chains.log 2>&1 \
+		|| { grep -E '^([0-9]+ |BUFFER CHAINS|FAIL)' $(CHAINS)/chains.log; tail -n 5 $(CHAINS)/chains.log; exit 1; }
+	@grep -E '^([0-9]+ |BUFFER CHAINS|PASS)' $(CHAINS)/chains.log
 
 # FILL TIMING
 # Sign-off's extraction passes over the fill, so setup and hold with fill are
 # judged here on the final database with its fill extracted as grounded metal,
 # in both modes (scripts/fill_timing.tcl). The fault run raises every
 # capacitance by 20% and must fail on slack.
-FILL_TIMING := build/fill_timing
+FILL_TIMING = $(CHECKS_OUT)/fill_timing
 define fill_timing_run
 	@mkdir -p $(FILL_TIMING)
 	@for mode in func shift; do \
 		echo "fill-timing: $$mode mode > $(FILL_TIMING)/$(1)_$$mode.log"; \
-		FILL_TIMING_DB=$(BUILD)/7_final.odb FILL_TIMING_MODE=$$mode FILL_TIMING_OUT=$(FILL_TIMING)/$(1) \
+		FILL_TIMING_DB=$(FINAL)/7_final.odb FILL_TIMING_MODE=$$mode FILL_TIMING_OUT=$(FILL_TIMING)/$(1) \
 			FILL_TIMING_SCALE=$(2) openroad -no_init -exit -threads 4 scripts/fill_timing.tcl \
 			> $(FILL_TIMING)/$(1)_$$mode.log 2>&1 && echo pass > $(FILL_TIMING)/$(1)_$$mode.verdict \
 			|| echo fail > $(FILL_TIMING)/$(1)_$$mode.verdict; \

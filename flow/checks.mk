@@ -2,7 +2,7 @@
 # Two simulations of the netlist written from a placed or routed database:
 # every scan chain shifted on its own clock, and a four-state run in which no
 # control output may be unknown after reset. Neither builds the database.
-NETCHECK := build/netcheck
+NETCHECK ?= build/netcheck
 NETCHECK_DB ?= build/flow/3_7_place.odb
 NETCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETCHECK_MODELS := $(NETCHECK)/cells.v \

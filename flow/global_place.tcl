@@ -75,7 +75,185 @@ foreach {tie_master tie_pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     puts "tie cells $tie_master: $kept kept, $removed removed"
 }
 
+# SPARE CELLS
+# Clusters of spare gates on a 150 um grid over the rows, for later changes
+# in metal only. A grid point whose cluster cannot stand within 30 um of it,
+# clear of macros, halos, slot registers and blockages, gets no cluster.
+# Every spare input is tied low through tie cells of the cluster's own, and
+# every output is left open. The cells are fixed and don't-touch, so no
+# repair, resizing or tree building uses them.
+set spare_pitch 150.0
+set spare_search_x 30.0
+set spare_search_rows 4
+set spare_rows {
+    {tie_0 sg13g2_tielo inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 nand2_0 sg13g2_nand2_1
+        nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+        and2 sg13g2_and2_1 or2 sg13g2_or2_1 tie_1 sg13g2_tielo}
+    {tie_2 sg13g2_tielo a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1
+        mux2 sg13g2_mux2_1 buf2 sg13g2_buf_2 antenna sg13g2_antennanp tie_3 sg13g2_tielo}
+}
+
+set db [ord::get_db]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set spare_width 0
+foreach row_cells $spare_rows {
+    set width 0
+    foreach {suffix master_name} $row_cells {
+        incr width [[$db findMaster $master_name] getWidth]
+    }
+    set spare_width [expr {max($spare_width, $width)}]
+}
+
+# Row segments and what already stands in them, by row height.
+set row_segments [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken [dict create]
+proc spare_take {y low high} {
+    dict lappend ::taken $y [list $low $high]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+    set box [$inst getBBox]
+    dict for {y segments} $row_segments {
+        if {$y < [$box yMax] && [$box yMin] < $y + $row_height} {
+            spare_take $y [$box xMin] [$box xMax]
+        }
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    dict for {y segments} $row_segments {
+        if {$y < [$box yMax] && [$box yMin] < $y + $row_height} {
+            spare_take $y [$box xMin] [$box xMax]
+        }
+    }
+}
+
+# A cluster fits at (x, y) when both of its rows have a segment that holds it
+# and nothing stands in its span.
+proc spare_fits {x y} {
+    foreach row_y [list $y [expr {$y + $::row_height}]] {
+        if {![dict exists $::row_segments $row_y]} {
+            return 0
+        }
+        set inside 0
+        foreach segment [dict get $::row_segments $row_y] {
+            lassign $segment low high
+            if {$x >= $low && $x + $::spare_width <= $high} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+        if {[dict exists $::taken $row_y]} {
+            foreach span [dict get $::taken $row_y] {
+                lassign $span low high
+                if {$x < $high && $low < $x + $::spare_width} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+set core [$block getCoreArea]
+set row_heights [lsort -integer [dict keys $row_segments]]
+set pitch [ord::microns_to_dbu $spare_pitch]
+set search_x [ord::microns_to_dbu $spare_search_x]
+set clusters 0
+set skipped 0
+for {set grid_y [expr {[$core yMin] + $pitch / 2}]} {$grid_y < [$core yMax]} {incr grid_y $pitch} {
+    for {set grid_x [expr {[$core xMin] + $pitch / 2}]} {$grid_x < [$core xMax]} {incr grid_x $pitch} {
+        # Candidate places, nearest to the grid point first.
+        set candidates {}
+        foreach y $row_heights {
+            set rows_away [expr {abs($y + $row_height - $grid_y) / $row_height}]
+            if {$rows_away > $spare_search_rows} continue
+            for {set dx [expr {-$search_x}]} {$dx <= $search_x} {incr dx $site_width} {
+                set x [expr {[$core xMin] + (($grid_x - $spare_width / 2 + $dx - [$core xMin]) / $site_width) * $site_width}]
+                lappend candidates [list [expr {abs($x + $spare_width / 2 - $grid_x) + abs($y + $row_height - $grid_y)}] $x $y]
+            }
+        }
+        set found 0
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            lassign $candidate distance x y
+            if {[spare_fits $x $y]} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            incr skipped
+            continue
+        }
+
+        set cluster [format %02d $clusters]
+        set pin_count 0
+        foreach row_cells $spare_rows row_y [list $y [expr {$y + $row_height}]] {
+            set orient [lindex [dict get $row_segments $row_y] 0 2]
+            set cell_x $x
+            set ties {}
+            set inputs {}
+            foreach {suffix master_name} $row_cells {
+                set master [$db findMaster $master_name]
+                set inst [odb::dbInst_create $block $master spare_${cluster}_$suffix]
+                $inst setOrient $orient
+                $inst setLocation $cell_x $row_y
+                $inst setPlacementStatus FIRM
+                incr cell_x [$master getWidth]
+                if {$master_name eq "sg13g2_tielo"} {
+                    lappend ties $inst
+                } elseif {$master_name ne "sg13g2_antennanp"} {
+                    foreach mterm [$master getMTerms] {
+                        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                            lappend inputs [$inst findITerm [$mterm getName]]
+                        }
+                    }
+                }
+            }
+            spare_take $row_y $x $cell_x
+
+            # Inputs are shared out evenly over the row's tie cells.
+            set per_tie [expr {([llength $inputs] + [llength $ties] - 1) / [llength $ties]}]
+            foreach tie $ties {
+                set net [odb::dbNet_create $block [$tie getName]]
+                [$tie findITerm L_LO] connect $net
+                foreach iterm [lrange $inputs 0 [expr {$per_tie - 1}]] {
+                    $iterm connect $net
+                    incr pin_count
+                }
+                set inputs [lrange $inputs $per_tie end]
+                $net setDoNotTouch 1
+            }
+            if {[llength $inputs]} {
+                error "spare cluster $cluster: [llength $inputs] inputs left untied"
+            }
+        }
+        puts [format "spare cluster %s at (%.2f, %.2f) um, %d inputs tied" $cluster \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin_count]
+        incr clusters
+    }
+}
+set spares [lmap inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set inst
+}]
+puts "spare cells: $clusters clusters, [llength $spares] cells, $skipped grid points without a cluster"
+
+# The supply pins are joined before the spares become don't-touch, because
+# global_connect passes over don't-touch cells.
 global_connect
+foreach inst $spares {
+    $inst setDoNotTouch 1
+}
+
 estimate_parasitics -placement
 report_tns
 report_wns

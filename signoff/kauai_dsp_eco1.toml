@@ -1,0 +1,47 @@
+include = ["signoff/kauai_dsp.limits.toml", "signoff/kauai_dsp_common.toml"]
+
+# ECO 1 on the frozen base. make writes the patched copy's design file, with
+# its RTL, bench and cases under build/eco1/source.
+design = "build/eco1/design.json"
+
+# A whole run of this size takes several times the tools' default time-outs.
+patience = 4
+
+[files]
+synth = "build/eco1/synth/kauai_dsp.v"
+odb = "build/eco1/7_final.odb"
+gds = "build/eco1/7_final.gds"
+
+# FROZEN
+# The base's final database as the chip ordered it. ECO 1 changes metal
+# only, on Metal1 to Metal3 and their vias, so cells, pins, the clock tree
+# and every wire, via and fill shape on the upper layers stay as they are.
+[frozen]
+start = "build/flow/7_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "Via3"]
+reason = "a metal-only change on the base's spare cells, routed on Metal1 to Metal3"
+
+# ECO TARGETS
+# No cell is added, removed, moved or resized. Four nets are routed again:
+# the old irq D net, the st_overflow D net, the new irq D net and the tie
+# net that the spare or2 leaves.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
