@@ -100,3 +100,35 @@ The first placed run moved the register-file read into stage D and replicated th
      - low (test gap)
      - none needed in the design. Twelve pairings of accesses on one pointer use increments 1, 2, 4 and 8, so each possible winner gives its own address.
      - ``address``
+
+Release 1.4 added spare cells to the base and made ECO 1 on them (see the plan, section Spare cells and ECO 1). That change was reviewed in the same way, by a pass that had not written it and had only the requirements and the changed plan. Four findings held and are below. A fifth, that a configuration named ``kauai_dsp_eco1`` would fail the lock check because no locked limits file carries its name, did not hold: such a configuration that includes the locked ``kauai_dsp.limits.toml`` passes ``signoff run --only lock`` (2 of 2 items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR9
+     - A later change to a base script or tool moves cells. ``make signoff`` rebuilds the base, makes the ECO on it and compares the ECO with that same rebuild, so ``placement`` and ``base_layers`` pass while the ECO no longer fits the base that was ordered.
+     - high
+     - The base's cells (name, master, place and orientation, fill cells and spares included) are summed into ``eco/base_cells.sha256`` and committed before the release run. The ECO target stops when the rebuilt base differs.
+     - ``make eco1-base`` in every ``make signoff``, and ``make eco1-base-faults``, in which one cell moved by one site fails
+   * - DR10
+     - Incremental global route, wire removal on the touched nets and detailed route on the routed base. The router also moves neighbours and the clock trunk, and fixed wires and don't-touch do not stop it, so a shape moves on Metal4 or Metal5 and the held layers fail ``frozen``.
+     - high
+     - Only the touched nets are routed, in a scratch session from the DEF with every other net held as special wiring, and their wiring is copied back. A touched net whose old wiring reached above Metal3 is named in the run record.
+     - ``frozen`` of ``kauai_dsp_eco1`` with Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 held, and its ``nets_rerouted`` target (at most 4)
+   * - DR11
+     - ``irq`` has a clock gate of its own that opens on error, signal and clear only. An overflow alone sets ``st_overflow`` and the ``irq`` D pin reads 1, but ``irq`` does not load until the next error or signal.
+     - medium
+     - Before any edit, the ECO script confirms that ``irq`` and ``st_overflow`` are clocked by one gate instance, and ``make eco1-cone`` proves that the resynthesized ``irq`` D cone is the base cone ORed with the ``st_overflow`` D net.
+     - ``irq_overflow``, ``irq_clear`` and ``irq_reset`` on RTL and on both netlists of ``kauai_dsp_eco1``, its equivalence, and ``make eco1-cone-faults``, in which the base netlist in place of the resynthesized one fails
+   * - DR12
+     - Overflow is set late in the cycle by the accumulate or store stage. At a 150 um cluster pitch the farthest point is 150 um of Manhattan wire from a cluster, not about 100, and three such wires with an or2 add about 0.4 ns (estimated), more than the block's +0.073 ns of setup slack with fill.
+     - medium
+     - The distance is corrected in the plan. Before any edit, the ECO script estimates the cost of the chosen spare with placement parasitics and goes ahead only if the slack with fill at both D pins, less that cost, stays at or above 0.05 ns.
+     - the go/no-go figures in ``runs/eco1.rst``, setup of ``kauai_dsp_eco1`` at the slow corner, and ``make fill-timing`` on ECO 1's database

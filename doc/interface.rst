@@ -518,3 +518,22 @@ Each reset must be held low for at least four cycles of the slower clock, with b
      - ``in_ready`` and ``out_valid`` stay low until both sides of their FIFO have left reset
 
 A core reset keeps every memory word, except at most the one word being written in the cycle at which reset takes effect. An operation whose S access is already issued when a fabric reset reaches the core side still takes the sample at the head. A word taken at the edge at which the fabric side enters reset is lost with the other FIFO contents. Each FIFO holds 16 words, and the output stream holds one more in its output register. Words in the FIFOs are lost by either reset, and a store that is pushed into the output FIFO shortly before the core side sees a fabric reset can be lost with them. No port accepts a transfer while the logic behind it is in reset.
+
+ECO 1
+=====
+
+Release 1.4 is built in two forms on the same base layers: the base, and ECO 1, a change in metal only. Everything in this document holds for both, except ``irq``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - ``irq`` is high when
+   * - base
+     - ``st_error`` or the signal flag is set
+   * - ECO 1
+     - ``st_error``, ``st_overflow`` or the signal flag is set
+
+In ECO 1 a saturation alone therefore raises ``irq``, whether it comes from a product, an accumulate or a store (section Arithmetic). ``irq`` is loaded in the same ``clk_core`` cycle as the three flags, so in every cycle it equals their OR. It rises in the cycle in which the first flag is set and falls in the cycle in which a clear packet or a core reset clears the last one. A clear packet still clears all three flags, and ``irq`` with them.
+
+The patched copy of this document, with the ECO 1 row in the ports table, is part of ECO 1's patches in ``eco/``, and the bench of ECO 1 checks ``irq`` against the flags at every ``clk_core`` edge.

@@ -203,7 +203,35 @@ We read "about 30,000 cells as placed" as 27,000 to 33,000 cells on the final ro
 
 Every flip-flop of the kit has a reset pin, so each flip-flop without a reset has its pin tied high. One tie cell for each tied pin, as ``repair_tie_fanout`` leaves them, would be about one cell in eight. After global placement the tied pins of each polarity are grouped within 40 um squares, at most eight (the library's fanout limit) to one tie cell.
 
+Spare cells and ECO 1
+=====================
+
+Release 1.4 carries spare cells in its base layers, so that a later change can be made in metal only, and its first such change, ECO 1, which raises ``irq`` on saturation (see the interface specification, section ECO 1). The chip's base layers are taken from release 1.4's base. The base (level ``kauai_dsp``) and ECO 1 on it (level ``kauai_dsp_eco1``) are built by one ``make signoff`` and signed off each with its own configuration.
+
+Spare cells
+-----------
+
+- Clusters of spares are placed after global placement and before any repair, on a 150 um grid over the core. The cluster goes to the nearest place within 30 um of a grid point where both of its rows are free of macros, halos, slot registers and blockages, and a grid point with no such place gets no cluster. With a 150 um pitch no point of the rows is more than 150 um of Manhattan wire from a grid point, and about 225 um where the nearest grid point falls under a macro.
+- A cluster holds two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_2``, and one unconnected ``sg13g2_antennanp``, so that a new net that breaks an antenna rule can take a diode in metal. Its 26 inputs are tied low through four ``sg13g2_tielo`` cells of its own, at most seven pins each, and every output is open. A cluster is two rows high and 21.1 um wide.
+- Spares are named ``spare_<cluster>_<cell>``. They are fixed and don't-touch, so no repair, resizing or tree building uses them. Their supply pins are joined before they become don't-touch, because ``global_connect`` passes over don't-touch cells.
+- There are no spare flip-flops. A flip-flop added in metal would need a clock from the frozen tree and a place on a scan chain, and neither can be given in metal alone.
+- The size target counts spares as placed cells. The README gives the count with and without them.
+- The base's cells (every instance's name, master, place and orientation, fill cells and spares included) are reduced to one SHA-256 sum, ``eco/base_cells.sha256``, written by ``make base-cells`` and committed before the release run. ECO 1 stops when the rebuilt base does not match it, so an ECO is never made on a base other than the one ordered.
+
+ECO 1
+-----
+
+ECO 1 loads ``irq`` with ``error_next | signal_next | overflow_next``. No port, register, clock gate or budget changes. ``irq`` and the three flags share one clock gate, which already opens on ``overflow``, and ``irq`` stays a register output with its 4.2 ns budget.
+
+- ``eco/eco1_irq_overflow/`` holds the patches of the RTL (one line of ``kauai_status.sv``), the specification, the reference model and the bench. ``make eco1-source`` applies them to a copy of the checkout in ``build/eco1/source``, regenerates every bench case from the patched model there, and writes the copy's design file. The copy is synthesized with the unchanged script for equivalence.
+- Before any edit, ``flow/eco1.tcl`` checks on the base's final database that both registers take their clock from one gate instance and reads the setup slack at both D pins at the slow corner with the fill extracted as grounded metal. ``make eco1-cone`` proves that the resynthesized ``irq`` D cone equals the base's ``irq`` D cone ORed with the base's ``st_overflow`` D net, with every register, clock gate and SRAM cut out (``scripts/eco1_cone.py``).
+- The script takes the free spare ``sg13g2_or2_1`` with the shortest Manhattan wire to the old ``irq`` D net, the ``st_overflow`` D net and the ``irq`` D pin. The cost of the change is estimated with placement parasitics before and after the edit in the same session and taken off the slack with fill, and the change goes ahead only if both D pins keep at least 0.05 ns.
+- The spare's inputs leave their tie net for the old ``irq`` D net and the ``st_overflow`` D net, and its output drives the ``irq`` D pin on a new net. The touched nets, with the tie net that the spare leaves, are routed again on Metal1 to Metal3 in a scratch session from the DEF, in which every other net is held as special wiring, and their wiring is copied back. The router on a routed database otherwise moves neighbours and clock trunks, and fixed wires and don't-touch do not stop it. A touched net whose old wiring reached a higher layer is named in the run record.
+- Fill on Metal1 to Metal3 is taken out before the route and put back after with the same rules. Metal4, Metal5, TopMetal1, their vias and their fill stay as they are.
+- ``signoff/kauai_dsp_eco1.toml`` includes the same locked limits and settings. Its bench is the patched bench, its netlist for equivalence the resynthesized copy, and its ``[frozen]`` table starts from the base's final database and keeps ports, pins, pin order, outline, clock tree, placement and base layers, with Metal4, Metal5, TopMetal1 and Via3, Via4 and TopVia1 held. Its own targets: no cell added, removed, moved or resized, and at most four nets routed again.
+- The own checks (floorplan and size, scan shift, four-state reset, views at both corners, fill timing, buffer chains and density) run on ECO 1's database as well, and ``make eco1-views`` writes its hand-off views in ``build/views/eco1``.
+
 Hierarchy
 =========
 
-The tile is one flat level. Flat timing across a hierarchy therefore does not apply, and there is one sign-off configuration, ``signoff/kauai_dsp.toml``.
+The tile is one flat level. Flat timing across a hierarchy therefore does not apply. Each release has one sign-off configuration for the base, ``signoff/kauai_dsp.toml``, and release 1.4 adds ``signoff/kauai_dsp_eco1.toml`` for ECO 1 on the same level. The settings that both share are in ``signoff/kauai_dsp_common.toml``.

@@ -52,8 +52,18 @@ proc read_sdc_checked {file} {
 # the shift paths through the scan muxes get setup and hold repair as well.
 # Scan enable itself is constant in both signed-off modes, so its own paths
 # to the scan and clock-gate pins are left out of repair.
+#
+# Release 1.4's base also leaves room at the st_overflow D pin for ECO 1,
+# whose or2 and wire to a spare cost about 0.4 ns there (see the plan,
+# section Spare cells and ECO 1). The flow times the paths into that pin to
+# 7.9 ns, 0.43 ns under the period, and sign-off times them to the period.
 proc read_constraints {} {
     read_sdc_checked constraints/kauai_dsp_func.sdc
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
+    set overflow_d [get_pins -quiet {u_status.st_overflow$*/D}]
+    if {[llength $overflow_d] != 1} {
+        error "[llength $overflow_d] pins match u_status.st_overflow\$*/D"
+    }
+    set_max_delay 7.9 -to $overflow_d
 }
