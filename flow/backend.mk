@@ -72,8 +72,8 @@ $(STAMPS)/gds-$(GDS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 
 # HAND-OFF VIEWS
 # GDS, LEF, slow and fast Liberty, netlist, SPEF and the constraints of both
-# modes, gathered in one folder.
-views: $(STAMPS)/views-$(VIEWS_KEY) $(STAMPS)/gds-$(GDS_KEY)
+# modes, gathered in one folder, and ECO 1's in its subfolder eco1.
+views: $(STAMPS)/views-$(VIEWS_KEY) $(STAMPS)/gds-$(GDS_KEY) eco1-views
 	cp $(BUILD)/7_final.gds $(VIEWS)/kauai_dsp.gds
 
 $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
@@ -98,7 +98,7 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 # four-state reset check, the read-back of the views, timing with the fill
 # extracted, buffer chains and the density of the filled GDS. Misses stand
 # in signoff/pending.
-signoff: gds views eco1-gds eco1-views
+signoff: gds views eco1-gds
 	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco1
 
 signoff-base:
