@@ -101,7 +101,7 @@ proc nearest {iterm net skip} {
 set spare NULL
 foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_or2$} [$inst getName]]} continue
-    if {![string match spare_*_tie_* [[[$inst findITerm A] getNet] getName]]} continue
+    if {![string match spare_*_tie_*_low [[[$inst findITerm A] getNet] getName]]} continue
     lassign [pin_xy [$inst findITerm X]] x y
     lassign [pin_xy $irq_d] irq_x irq_y
     set distance [expr {[nearest [$inst findITerm A] $irq_net $irq_d] + [nearest [$inst findITerm B] $overflow_net NULL]

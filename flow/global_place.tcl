@@ -79,7 +79,8 @@ foreach {tie_master tie_pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # Clusters of spare gates on a 150 um grid over the rows, for later changes
 # in metal only. A grid point whose cluster cannot stand within 30 um of it,
 # clear of macros, halos, slot registers and blockages, gets no cluster.
-# Every spare input is tied low through tie cells of the cluster's own, and
+# Every spare input is tied low through tie cells of the cluster's own (net
+# names end in _low, since a Verilog net may not share a cell's name), and
 # every output is left open. The cells are fixed and don't-touch, so no
 # repair, resizing or tree building uses them.
 set spare_pitch 150.0
@@ -223,7 +224,7 @@ for {set grid_y [expr {[$core yMin] + $pitch / 2}]} {$grid_y < [$core yMax]} {in
             # Inputs are shared out evenly over the row's tie cells.
             set per_tie [expr {([llength $inputs] + [llength $ties] - 1) / [llength $ties]}]
             foreach tie $ties {
-                set net [odb::dbNet_create $block [$tie getName]]
+                set net [odb::dbNet_create $block [$tie getName]_low]
                 [$tie findITerm L_LO] connect $net
                 foreach iterm [lrange $inputs 0 [expr {$per_tie - 1}]] {
                     $iterm connect $net
