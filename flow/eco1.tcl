@@ -118,13 +118,21 @@ puts [format "ECO1 spare: %s, %.1f um of Manhattan wire" [$spare getName] [ord::
 
 # WHAT-IF
 # The cost of the change is estimated with placement parasitics, once
-# before and once after the edits in this session, and taken off the slack
-# with fill. The change goes ahead only if both D pins keep at least
-# 0.05 ns, a margin for the estimate. Nothing is written before that.
+# before and once after the edits in this session, path by path: the old
+# irq path through the spare's A pin against irq's slack with fill, and the
+# st_overflow path, which now also runs through the B pin into irq, against
+# st_overflow's slack with fill. The change goes ahead only if every path
+# keeps at least 0.05 ns, a margin for the estimate. Nothing is written
+# before that.
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 foreach inst [list $irq $overflow] {
     dict set estimated_before $inst [d_slack $inst]
+}
+proc through_slack {pin inst} {
+    set path [lindex [find_timing_paths -through [get_pins $pin] -to [get_pins [$inst getName]/D] \
+        -path_delay max -corner slow] 0]
+    return [expr {[$path slack] * 1e9}]
 }
 
 # EDITS
@@ -151,11 +159,14 @@ $spare setDoNotTouch 1
 estimate_parasitics -placement
 set margin 0.05
 set go 1
-foreach inst [list $irq $overflow] {
-    set cost [expr {[dict get $estimated_before $inst] - [d_slack $inst]}]
-    set projected [expr {[dict get $filled_slack $inst] - $cost}]
-    puts [format "ECO1 what-if at %s/D: %.3f ns estimated cost, %.3f ns projected with fill (bar %.2f ns)" \
-        [$inst getName] $cost $projected $margin]
+foreach {label reference estimated} [list \
+        "old irq path through [$spare getName]/A" $irq [through_slack [$spare getName]/A $irq] \
+        "st_overflow path through [$spare getName]/B into irq" $overflow [through_slack [$spare getName]/B $irq] \
+        "st_overflow path" $overflow [d_slack $overflow]] {
+    set cost [expr {[dict get $estimated_before $reference] - $estimated}]
+    set projected [expr {[dict get $filled_slack $reference] - $cost}]
+    puts [format "ECO1 what-if, %s: %.3f ns estimated cost, %.3f ns projected with fill (bar %.2f ns)" \
+        $label $cost $projected $margin]
     if {$projected < $margin} {
         set go 0
     }
@@ -164,7 +175,7 @@ if {!$go} {
     puts "ECO1 NO GO: the projected slack is under the bar"
     exit 1
 }
-puts "ECO1 GO: projected slack at both D pins is above the bar"
+puts "ECO1 GO: every projected slack is above the bar"
 
 set touched [lsort -unique [concat [list [$irq_net getName] [$overflow_net getName] [$irq_next getName]] $tie_nets]]
 puts "ECO1 nets to route: $touched"
