@@ -8,7 +8,9 @@ DETAIL_ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY),flow/detail_route.tcl)
 FILL_KEY := $(call key,$(DETAIL_ROUTE_KEY),flow/fill.tcl flow/metal_fill.tcl flow/fill_rules.json)
 FINAL_KEY := $(call key,$(FILL_KEY),flow/final.tcl flow/scale_spef.py)
 ECO_KEY := $(call key,$(FINAL_KEY),flow/eco.tcl)
-ECO_FINAL_KEY := $(call key,$(ECO_KEY),flow/eco_final.tcl)
+ECO_EXTRACT_KEY := $(call key,$(ECO_KEY),flow/eco_extract.tcl)
+ECO2_KEY := $(call key,$(ECO_EXTRACT_KEY),flow/eco2.tcl)
+ECO_FINAL_KEY := $(call key,$(ECO2_KEY),flow/eco_final.tcl)
 GDS_KEY := $(call key,$(ECO_FINAL_KEY),flow/gds.py flow/fill_front_end.py)
 VIEWS_KEY := $(call key,$(ECO_FINAL_KEY),flow/views.tcl constraints/kauai_dsp_func.sdc constraints/kauai_dsp_shift.sdc)
 
@@ -49,12 +51,20 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/fill-$(FILL_KEY)
 # ECO
 # The last misses are repaired on the routed database against sign-off's
 # corner parasitics, and only the nets that the repair touched are routed
-# again, with the clock trunk. GDS, the views and sign-off take its result.
+# again, with the clock trunk. A second round repairs against the first
+# round's own extraction, since the repair's estimate of the rerouted nets
+# falls short of it. GDS, the views and sign-off take its result.
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	$(call stage,eco,7_eco)
 
+$(STAMPS)/eco_extract-$(ECO_EXTRACT_KEY): $(STAMPS)/eco-$(ECO_KEY)
+	$(call stage,eco_extract,7_eco_final)
+
+$(STAMPS)/eco2-$(ECO2_KEY): $(STAMPS)/eco_extract-$(ECO_EXTRACT_KEY)
+	$(call stage,eco2,7_eco2)
+
 eco: $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
-$(STAMPS)/eco_final-$(ECO_FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
+$(STAMPS)/eco_final-$(ECO_FINAL_KEY): $(STAMPS)/eco2-$(ECO2_KEY)
 	$(call stage,eco_final,7_final)
 
 # GDS

@@ -1,7 +1,12 @@
 # SESSION
 set ::clock_tree_built 1
 source flow/load.tcl
-read_design $build_dir/6_final.odb
+# The second round sources this file with its own input and output names.
+if {![info exists eco_input]} {
+    set eco_input 6_final
+    set eco_output 7_eco
+}
+read_design $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -42,10 +47,10 @@ set before [net_keys $block]
 
 global_route -start_incremental
 estimate_parasitics -placement
-exec python3 flow/scale_spef.py $build_dir/6_final.spef $build_dir/7_eco_slow.spef 1.12
-exec python3 flow/scale_spef.py $build_dir/6_final.spef $build_dir/7_eco_fast.spef 0.88
-read_spef -corner slow $build_dir/7_eco_slow.spef
-read_spef -corner fast $build_dir/7_eco_fast.spef
+exec python3 flow/scale_spef.py $build_dir/$eco_input.spef $build_dir/${eco_output}_slow.spef 1.12
+exec python3 flow/scale_spef.py $build_dir/$eco_input.spef $build_dir/${eco_output}_fast.spef 0.88
+read_spef -corner slow $build_dir/${eco_output}_slow.spef
+read_spef -corner fast $build_dir/${eco_output}_fast.spef
 
 report_tns
 report_wns
@@ -123,16 +128,16 @@ dict for {name pins} $after {
     incr changed
 }
 puts "ECO: $changed nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
+detailed_route -output_drc $reports/${eco_output}_drc.rpt -verbose 1
 
 # ANTENNAS
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
     global_connect
-    detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/${eco_output}_drc.rpt -verbose 1
 }
-check_antennas -report_file $reports/7_eco_antennas.rpt
+check_antennas -report_file $reports/${eco_output}_antennas.rpt
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -140,4 +145,4 @@ global_connect
 check_placement -verbose
 insert_metal_fill
 
-write_db $build_dir/7_eco.odb
+write_db $build_dir/$eco_output.odb
