@@ -7,6 +7,8 @@ The tile is delivered as one hard macro, ``kauai_dsp``, which sits between the c
 Release figures
 ===============
 
+Release 1.4, the base with spare cells and ECO 1 on it, is not signed off. Its release run R8 missed setup by 0.088 ns on 11 accumulator endpoints at both levels, and every other check of the sign-off command passed (``runs/signoff.rst``). Until a release 1.4 run passes, release 1.3 below is the block to integrate, and release 1.4's figures, in ``runs/eco1.rst``, are not for hand-off.
+
 Release 1.3 is commit 24ef667. Its release run R7 built the block with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS, and ``signoff run --release`` on the same build passed as well. Its figures, as sign-off and our checks reported them:
 
 .. list-table::
@@ -552,6 +554,15 @@ Hand-off views
      - constraints of the two modes
 
 ``make views-check`` reads them back (section Timing at the ports).
+
+ECO 1's views are written the same way into ``build/views/eco1/`` from ECO 1's final database (``build/eco1/7_final.odb``), under the same file names. Its pins and outline are the base's, since ECO 1 changes only Metal1 to Metal3 inside the outline, and its Liberty and SPEF come from ECO 1's own extraction.
+
+Spare cells and ECO 1
+=====================
+
+Release 1.4's base carries 56 clusters of spare gates (1,008 cells with their tie cells) on a 150 um grid over the rows, so a later change can be made in metal only. Each cluster holds inverters, NAND, NOR, AND, OR, AOI, OAI, XOR and MUX gates, a buffer and an unconnected antenna diode, all fixed and tied low (see the plan, section Spare cells and ECO 1). There are no spare flip-flops.
+
+ECO 1 raises ``irq`` on ``st_overflow`` as well (see the interface specification, section ECO 1). It uses one spare ``sg13g2_or2_1`` and changes only Metal1 to Metal3, Via1 and Via2 and the fill on those layers. Cells, pins, the clock tree and every shape on Metal4, Metal5, TopMetal1 and their vias are those of the base, as sign-off's ``frozen`` check of ``kauai_dsp_eco1`` confirms. A chip that ordered release 1.4's base layers takes ECO 1 as new Metal1, Via1, Metal2, Via2 and Metal3 masks. The base's cells are summed in ``eco/base_cells.sha256``, and ECO 1 is only made on a base that matches it.
 
 Netlist checks
 ==============

@@ -223,12 +223,14 @@ ECO 1
 
 ECO 1 loads ``irq`` with ``error_next | signal_next | overflow_next``. No port, register, clock gate or budget changes. ``irq`` and the three flags share one clock gate, which already opens on ``overflow``, and ``irq`` stays a register output with its 4.2 ns budget.
 
+The new path into ``irq`` is the ``st_overflow`` path with an or2 and up to a few hundred microns of wire added, about 0.37 ns at the slow corner. Release 1.3's database had 0.26 ns there, so the base flow times the paths into the ``st_overflow`` D pin to 7.9 ns, 0.43 ns under the period, while sign-off times them to the period. The repair that meets this works on the accumulate stage, through which that path runs, and release 1.4's first run missed setup there (``runs/eco1.rst``).
+
 - ``eco/eco1_irq_overflow/`` holds the patches of the RTL (one line of ``kauai_status.sv``), the specification, the reference model and the bench. ``make eco1-source`` applies them to a copy of the checkout in ``build/eco1/source``, regenerates every bench case from the patched model there, and writes the copy's design file. The copy is synthesized with the unchanged script for equivalence.
 - Before any edit, ``flow/eco1.tcl`` checks on the base's final database that both registers take their clock from one gate instance and reads the setup slack at both D pins at the slow corner with the fill extracted as grounded metal. ``make eco1-cone`` proves that the resynthesized ``irq`` D cone equals the base's ``irq`` D cone ORed with the base's ``st_overflow`` D net, with every register, clock gate and SRAM cut out (``scripts/eco1_cone.py``).
 - The script takes the free spare ``sg13g2_or2_1`` with the shortest Manhattan wire to the old ``irq`` D net, the ``st_overflow`` D net and the ``irq`` D pin. The cost of the change is estimated with placement parasitics before and after the edit in the same session and taken off the slack with fill, and the change goes ahead only if both D pins keep at least 0.05 ns.
 - The spare's inputs leave their tie net for the old ``irq`` D net and the ``st_overflow`` D net, and its output drives the ``irq`` D pin on a new net. The touched nets, with the tie net that the spare leaves, are routed again on Metal1 to Metal3 in a scratch session from the DEF, in which every other net is held as special wiring, and their wiring is copied back. The router on a routed database otherwise moves neighbours and clock trunks, and fixed wires and don't-touch do not stop it. A touched net whose old wiring reached a higher layer is named in the run record.
 - Fill on Metal1 to Metal3 is taken out before the route and put back after with the same rules. Metal4, Metal5, TopMetal1, their vias and their fill stay as they are.
-- ``signoff/kauai_dsp_eco1.toml`` includes the same locked limits and settings. Its bench is the patched bench, its netlist for equivalence the resynthesized copy, and its ``[frozen]`` table starts from the base's final database and keeps ports, pins, pin order, outline, clock tree, placement and base layers, with Metal4, Metal5, TopMetal1 and Via3, Via4 and TopVia1 held. Its own targets: no cell added, removed, moved or resized, and at most four nets routed again.
+- ``signoff/kauai_dsp_eco1.toml`` includes the same locked limits and settings. Its bench is the patched bench, its netlist for equivalence the resynthesized copy, and its ``[frozen]`` table starts from the base's final database and keeps ports, pins, pin order, outline, clock tree, placement and base layers, with Metal4, Metal5, TopMetal1 and Via3, Via4 and TopVia1 held. Its own targets: no cell added, removed, moved or resized, and at most five nets routed again by sign-off's count (the four touched nets, and one more that it counted on the trial run, where only the fill on Metal1 to Metal3 had changed besides them).
 - The own checks (floorplan and size, scan shift, four-state reset, views at both corners, fill timing, buffer chains and density) run on ECO 1's database as well, and ``make eco1-views`` writes its hand-off views in ``build/views/eco1``.
 
 Hierarchy

@@ -428,3 +428,41 @@ R7b: ``signoff run signoff/kauai_dsp.toml --record --out build/signoff/record`` 
    PASS  drc          3 of 3 items passed, 2755 s
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS kauai_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+R8: release 1.4, not signed off
+===============================
+
+R8 cloned 6eb6569 beside the locked files, linked an empty build folder and ran ``make signoff`` once, from 06:06 to 08:59 UTC (2 h 53 min, beside the runs S2 to S4). Three commits were pulled into the clone while it ran, none of which changes an input of a base stage. At 07:47, in its GDS stage, it took c79fd02 (the base cell sum written from S2, the base built from the same commit by the same scripts) and acb0fb6 (the bound on rerouted nets). At about 07:58, before its ECO 1 stage, it took e5e9768 (the what-if path by path, ``eco1.rst``). An earlier release run from 24c4b72 was stopped at its global route at 06:03, when the trial sign-off of ECO 1 on S1 showed the tie net names.
+
+The rebuilt base matched S2's sum, the cone proof passed, and ECO 1 went ahead:
+
+::
+
+   BASE CELLS 91650 instances, sha256 928fdac77a41d3fed2df35a973c6a6f87099561ae3fdc59a69358c338dfb777d
+   PASS base cells: the database matches eco/base_cells.sha256
+   PASS eco1 cone: the resynthesized irq D cone equals base irq D OR base st_overflow D
+
+Both sign-off runs then failed setup, on the base's accumulate loop, and ``record``:
+
+::
+
+   FAIL  slack        29 of 30 items passed, 172 s
+           fail setup/func/slow_1p08V_125C: -0.088108 ns (at least 0), u_datapath.u_accumulator.accumulator[2].exponent[3]$_DFF_P_/Q to u_datapath.u_accumulator.accumulator[2].mantissa[1]$_DFF_P_/D; 11 of 8440 endpoints miss, by 0.4678 ns in all
+   PASS  drc          3 of 3 items passed, 3352 s
+   FAIL  record       13 of 16 items passed, 0 s
+           fail cell_area_um2: 5.2107e+05, recorded as 5.0799e+05 (within 1.02e+04)
+           fail setup_slack_ns: -0.088108, recorded as 0.12147 (within 0.167)
+           fail wire_length_um: 2.413e+06, recorded as 2.3297e+06 (within 4.66e+04)
+   SIGNOFF FAIL kauai_dsp (not signed off): 28 passed; failed: slack, record; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       13 of 13 items passed, 325 s
+   PASS  drc          3 of 3 items passed, 3437 s
+   PASS  goals        8 of 8 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for kauai_dsp_eco1: run once with --record, and commit it
+   SIGNOFF FAIL kauai_dsp_eco1 (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
+
+``make signoff`` stops when a sign-off run fails and none of its misses is on the pending list, so the own checks did not follow. They were run afterwards on R8's build by the same make targets, and their results are in ``eco1.rst``.
+
+Every other check passed at both levels: DRC with the kit's extra rules, LVS, routing, antennas, grid, IR drop, power, equivalence (ECO 1 against its resynthesized copy), the RTL proof, the gate-level runs (ECO 1's twelve bench runs among them), crossings, clocks and electrical. ``frozen`` of ECO 1 held ports, pins, pin order, outline, clock tree, placement, base layers and every shape on Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1, with no cell added, removed, moved or resized and five nets rerouted.
+
+Against R7, the placed cells went from 29,828 to 31,112 (30,104 without the 1,008 spares), cell area from 507,988 to 521,070 um2 (+2.6%), wire length from 2,329,699 to 2,413,024 um (+3.6%), power from 36.02 to 36.22 mW, and setup from +0.121 to -0.088 ns. Hold stayed at +0.058 ns. The trial S1, whose base differs from R8's only by the flow's margin at the ``st_overflow`` D pin (and the tie net names), read +0.027 ns by sign-off's extraction with ECO 1 on it. The path into ``st_overflow`` runs through the accumulate stage, so the repair that met the margin there worked on the same logic as the accumulator paths. The setup miss and both record rows stand in ``signoff/pending``. A second ECO round, committed after R8 as a53e590, reached -0.003 ns on S2's base (run S3, ``eco1.rst``), and no whole run of it has been made.

@@ -221,6 +221,61 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 29,828 placed cells, 507,988 um2, 62.5%
 
+   * - S1
+     - release 1.4 trial (9d4908e): 56 spare clusters after global placement, no margin; ECO 1 on it with the go/no-go bar set aside
+     - whole flow, ECO 1, sign-off of ECO 1 (second run after renaming the tie nets)
+     - +0.027 ns (sign-off), -0.03 ns with fill
+     - 0
+     - +0.044 ns
+     - 0
+     - 0
+     - 30,881 placed cells with 1,008 spares, 517,385 um2
+   * - S2
+     - 6eb6569: tie nets renamed, the flow times the paths into ``st_overflow`` D to 7.9 ns
+     - whole flow, ECO 1, ``--record --only`` of the base
+     - -0.088 ns (sign-off), -0.16 ns with fill
+     - -0.47 ns
+     - +0.058 ns
+     - 0
+     - not run
+     - 31,112 placed cells, 521,070 um2
+   * - R8
+     - release 1.4 run: a clean clone of 6eb6569 (with c79fd02, acb0fb6 and e5e9768 pulled in before ECO 1), an empty build folder, one ``make signoff``
+     - whole sign-off of both levels, SIGNOFF FAIL (slack, record); own checks afterwards
+     - -0.088 ns
+     - -0.47 ns
+     - +0.058 ns
+     - 0
+     - 0
+     - 31,112 placed cells, 521,070 um2, 63.2%
+   * - S3
+     - second ECO round on S2's base (a53e590)
+     - ECO round, extraction, sign-off ``--only slack``
+     - -0.003 ns (sign-off), -0.05 ns with fill
+     - -0.003 ns
+     - +0.058 ns
+     - 0
+     - not run
+     - 
+   * - S3b
+     - a third round on S3
+     - ECO round, extraction
+     - -0.07 ns with fill
+     - -0.28 ns with fill
+     - 
+     - 0
+     - not run
+     - 
+   * - S4
+     - second round on S1's base (no margin)
+     - ECO round, extraction, sign-off ``--only slack``, ECO 1's go/no-go
+     - +0.183 ns (sign-off), +0.13 ns with fill; ECO 1 NO GO (0.020 ns projected)
+     - 0
+     - +0.044 ns
+     - 0
+     - not run
+     - 
+
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7.
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S4, R8), ``signoff.rst`` also R8.

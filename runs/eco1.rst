@@ -1,0 +1,174 @@
+=====================================
+Spare cells and ECO 1
+=====================================
+
+Release 1.4 adds spare cells to the base and makes ECO 1 on them in metal only (see the plan, section Spare cells and ECO 1). Four runs decided its shape. S1 built the first base with spares and took ECO 1 through sign-off as a trial. A what-if on release 1.3's database showed that ECO 1 would not fit there, which led to the base margin at the ``st_overflow`` D pin. S2 built the final base, whose cell sum and sign-off figures were committed, and R8 is the release run (``signoff.rst``).
+
+Spares
+======
+
+S1 (commit 9d4908e) placed 56 clusters on the 150 um grid, 1,008 cells with their 224 tie cells. 24 grid points fall under macros, their halos or the slot registers and got no cluster. The plan had estimated about 40 clusters and 680 cells, because it counted the channel only, but the rows east of the coefficient banks and west of the data banks take clusters too.
+
+::
+
+   spare cluster 00 at (74.40, 83.16) um, 26 inputs tied
+   ...
+   spare cluster 55 at (2324.16, 684.18) um, 26 inputs tied
+   spare cells: 56 clusters, 1008 cells, 24 grid points without a cluster
+
+Go or no-go on release 1.3
+==========================
+
+The ECO script's checks were run on R7's final database, with an ``sg13g2_or2_1`` placed by hand where the nearest cluster would stand, 75 um west of the status registers. ``irq`` and ``st_overflow`` share the gate ``u_status.u_flag_gate.u_cell``. The slack at ``st_overflow``'s D pin was 0.261 ns with the fill extracted as grounded metal, and the change would have cost it far more at the ``irq`` D pin:
+
+::
+
+   ECO1 slack with fill: 1.382 ns at u_status.irq$_SDFF_PN0_/D
+   ECO1 slack with fill: 0.261 ns at u_status.st_overflow$_SDFF_PN0_/D
+   ECO1 what-if at u_status.irq$_SDFF_PN0_/D: 1.477 ns estimated cost, -0.095 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if at u_status.st_overflow$_SDFF_PN0_/D: 0.124 ns estimated cost, 0.137 ns projected with fill (bar 0.05 ns)
+   ECO1 NO GO: the projected slack is under the bar
+
+The path into ``st_overflow`` comes from the accumulate stage through the saturation logic and reaches the D pin at 9.50 ns against 9.76 ns required. The or2 and about 150 um of new wire on its input and output add about 0.35 ns, as the review had estimated (DR12). The base flow therefore times the paths into that pin to 7.9 ns, 0.43 ns under the period (``flow/load.tcl``). Sign-off times them to the period as before.
+
+Trial on S1
+===========
+
+ECO 1 ran on S1's final database with the go/no-go bar set aside in a scratch copy of the script, to try the edit, the scratch route, the splice and sign-off before the base was final. It took ``spare_30_or2``, 196 um of Manhattan wire from the three pins, and routed four nets on Metal1 to Metal3 (the old ``irq`` D net 69 um, the ``st_overflow`` D net 78 um, the new ``irq`` D net 72 um, and the tie net 13 um). The scratch route held 30,089 nets as special wiring and ended with no violation. 171,858 fill shapes on Metal1 to Metal3 were taken out and 171,844 put back.
+
+Its first sign-off failed equivalence, crossings, power, IR drop, the gate-level runs and the parasitics check, all on one fault of the base: each spare tie net had its tie cell's name, and sign-off's netlist reader stops on that::
+
+   ERROR rtl          0 of 1 items passed, 30 s
+           error run: yosys exited with 1: .../layout/final.v:103211: ERROR: Cannot add cell `\spare_00_tie_0' because a signal with the same name was already created at .../layout/final.v:28454.7-28454.21!
+
+The tie nets now end in ``_low`` (commit 6eb6569). A release run then under way at 24c4b72 was stopped at its global route. With the nets renamed in S1's two databases, the second sign-off of ECO 1 passed 29 checks, DRC, LVS and ``frozen`` among them, with every held layer unchanged. It failed two. ``record`` had no row for ``kauai_dsp_eco1``, and the goal ``nets_rerouted`` read 5 against the bound of 4 set then. The DEFs differ in the four touched nets and in 14 fill shapes on Metal1 to Metal3, so the bound is now 5. After the route the ``irq`` D pin kept +0.06 ns with fill against +0.154 ns projected, and ``st_overflow`` kept +0.30 ns against +0.306 ns.
+
+Final base S2
+=============
+
+S2 (commit 6eb6569) is the base with the margin. Its cell sum (91,650 instances) was committed as c79fd02 before the release run reached ECO 1. On it the script first stopped:
+
+::
+
+   ECO1 slack with fill: 1.018 ns at u_status.irq$_SDFF_PN0_/D
+   ECO1 slack with fill: 0.687 ns at u_status.st_overflow$_SDFF_PN0_/D
+   ECO1 spare: spare_31_or2, 253.1 um of Manhattan wire
+   ECO1 what-if at u_status.irq$_SDFF_PN0_/D: 0.982 ns estimated cost, 0.036 ns projected with fill (bar 0.05 ns)
+   ECO1 NO GO: the projected slack is under the bar
+
+That figure was wrong. It took the change of the worst slack at the ``irq`` D pin from before to after the edit and set it against ``irq``'s slack with fill, but after the edit the worst path into ``irq`` is the ``st_overflow`` path through the spare's B pin, whose own slack with fill is 0.687 ns. The placement estimate of the old path also read 0.6 ns better than the extraction. The what-if now estimates each path separately against the slack with fill of the register where it starts to matter (commit e5e9768):
+
+::
+
+   ECO1 what-if, old irq path through spare_31_or2/A: 0.334 ns estimated cost, 0.684 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path through spare_31_or2/B into irq: 0.369 ns estimated cost, 0.318 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path: 0.109 ns estimated cost, 0.578 ns projected with fill (bar 0.05 ns)
+   ECO1 GO: every projected slack is above the bar
+
+The new path costs 0.369 ns, as the review had estimated. After the route, with fill, ``irq`` keeps +0.26 ns and ``st_overflow`` +0.55 ns. The projection was 0.06 ns optimistic on the new path, as on S1, which the 0.05 ns bar does not fully cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S1 (no margin)
+     - S2 (margin)
+   * - spare taken, wire
+     - ``spare_30_or2``, 196 um
+     - ``spare_31_or2``, 253 um
+   * - ``st_overflow`` D slack with fill, before
+     - +0.418 ns
+     - +0.687 ns
+   * - new path into ``irq``, projected / after route, with fill
+     - +0.154 ns (old figure) / +0.06 ns
+     - +0.318 ns / +0.26 ns
+   * - nets routed again
+     - 4
+     - 4
+   * - fill shapes on Metal1 to Metal3, out / back
+     - 171,858 / 171,844
+     - 169,888 / 169,872
+
+Release run R8
+==============
+
+R8 (``signoff.rst``) rebuilt S2's base from an empty build folder, and the base check, the cone proof and the go/no-go gave the same figures as on S2. ECO 1 took ``spare_31_or2`` and routed the same four nets. Sign-off of ``kauai_dsp_eco1`` passed ``frozen`` (13 items, every held layer unchanged), ``goals`` (no cell added, removed, moved or resized, 5 nets rerouted against the bound of 5), equivalence with the resynthesized copy, the twelve bench runs on RTL and both netlists, DRC and LVS. Both levels failed ``slack`` on the base's accumulate loop (-0.088 ns) and ``record``.
+
+The own checks were run on R8's build afterwards, by the targets that ``make signoff`` calls, with the same arguments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO 1
+   * - floorplan, scan, slot and size targets
+     - pass, 31,112 cells (+3.7%)
+     - pass, 31,112 cells (+3.7%)
+   * - scan shift, four-state reset
+     - pass
+     - pass
+   * - views read back at both corners, antenna figures
+     - pass, 106 of 106 pins
+     - pass, 106 of 106 pins
+   * - fill timing, func
+     - **fail**, setup -0.157 ns, hold +0.063 ns
+     - **fail**, setup -0.157 ns, hold +0.063 ns
+   * - fill timing, shift
+     - setup +5.619 ns, hold +0.063 ns
+     - setup +5.619 ns, hold +0.063 ns
+   * - buffer chains
+     - pass, 0 delay-only chains
+     - pass, 0 delay-only chains
+   * - density
+     - DENSITY_BASE
+     - DENSITY_ECO1
+
+Second ECO round
+================
+
+The flow's ECO repairs against the final extraction with fill, then routes the nets that it changed. Its own estimate of those nets fell short of the next extraction: on S2 the round ended at -0.04 ns by its estimate and -0.16 ns extracted. A second round on the first round's extraction was tried on copies of the final databases (``flow/eco2.tcl``, ``flow/eco_extract.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - With fill, after
+     - Sign-off's extraction
+     - ECO 1 go/no-go, new path
+   * - S2, one round
+     - margin 0.43 ns
+     - -0.16 ns
+     - -0.088 ns (R8)
+     - GO, +0.318 ns
+   * - S3, two rounds
+     - margin 0.43 ns
+     - -0.05 ns
+     - -0.003 ns, one endpoint
+     - GO, +0.330 ns
+   * - S3b, three rounds
+     - margin 0.43 ns
+     - -0.07 ns
+     - not run
+     - not run
+   * - S1, one round
+     - no margin
+     - -0.03 ns
+     - +0.027 ns (with ECO 1)
+     - GO, +0.06 ns after route (old figure)
+   * - S4, two rounds
+     - no margin
+     - +0.13 ns
+     - +0.183 ns
+     - **NO GO**, +0.020 ns
+
+A third round lost ground, so the flow keeps two (commit a53e590), and ``eco/base_cells.sha256`` holds S3's base, which is what the current flow builds. The second round took 0.085 ns from the ``st_overflow`` D pin on S1's base, which is why S4 has no room for ECO 1. With the margin it closed the base to within 3 ps, but not to zero. A margin of 0.25 ns was being built from the floorplan on when this was written (S5), and neither it nor a release run of the current flow has a result here.
+
+Checks seen to fail
+===================
+
+- The base check on a copy of S2's final database with one cell moved by one site (``make eco1-base-faults``): ``FAIL base cells: 91650 instances, sha256 581a2b02..., against 91650 instances, sha256 928fdac7... in eco/base_cells.sha256``.
+- The cone proof with the base netlist in place of the resynthesized one (``make eco1-cone-faults``): ``FAIL eco1 cone: the cones differ``.
+- The go/no-go on release 1.3's database (above) and on S4: ``ECO1 NO GO: the projected slack is under the bar``.
+- The patched bench on the unpatched RTL: the three new runs and ``arith`` fail with ``irq low with st_error 0 st_overflow 1``.

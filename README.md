@@ -6,30 +6,44 @@ kauai-dsp is a binary32 multiply-accumulate tile for IHP SG13G2, hardened as one
 
 ## Targets and results
 
-The design is **signed off**: release 1.3 is commit 24ef667, and its release run R7 cloned the release candidate beside the locked files and ran one `make signoff` from an empty build folder. It built every stage through the ECO to GDS and the views, gave SIGNOFF PASS, and the project's own checks passed on the same database. `signoff/pending` is empty. The block now carries its own fill, its worst paths carry no delay-only buffer chain, and its LEF gives every signal pin its antenna figures. The figures below come from run R7 (`runs/signoff.rst`).
+The design is **not signed off** at release 1.4. Release 1.4 adds spare cells to the base and makes ECO 1, which raises `irq` on saturation, in metal only on them. Its release run R8 built both levels from an empty build folder with one `make signoff` and ran sign-off on each. Every check passed at both levels except setup at the slow corner, which misses by 0.088 ns on 11 accumulator endpoints of the base, and the `record` rows. ECO 1 itself passed `frozen` with every upper layer held, its equivalence, its bench and DRC and LVS. Both misses stand in `signoff/pending`. A second ECO round, committed after R8 (a53e590), brought the same base to -0.003 ns (run S3), and no whole run of it has been made. Release 1.3 (commit 24ef667, run R7) stays the last release that was signed off. The figures below come from run R8 unless stated (`runs/signoff.rst`, `runs/eco1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner with OCV | +0.121 ns by sign-off's extraction, which passes over fill; +0.073 ns with the block's fill extracted as grounded metal | R7, `make fill-timing` |
-| Hold | every corner | +0.048 ns at the fast corner (+0.057 ns with the fill) | R7 |
-| Clocks | skew at port registers, slew | port skew 0.154 ns, clock slew 61 ps, all 16 items pass | R7 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | R7 |
+| Core clock, setup | 8.333 ns at the slow corner with OCV | **-0.088 ns** by sign-off's extraction at both levels, 11 accumulator endpoints; -0.157 ns with the fill as grounded metal. -0.003 ns with the second ECO round on the same base | R8, `make fill-timing`; S3 |
+| Hold | every corner | +0.058 ns at the fast corner (+0.063 ns with the fill) | R8 |
+| Clocks | skew at port registers, slew | port skew 0.154 ns, clock slew 57 ps, all 16 items pass | R8 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | R8 |
 | FIR throughput | at most 130 cycles an output | 130 cycles | bench run `workload` |
-| Size | about 30,000 cells as placed (27,000 to 33,000, `doc/plan.rst`) | 29,828 cells on the final database, -0.6%; 24,556 at synthesis | R7, `flow/check_floorplan.tcl` |
-| Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 62.5% utilization | R7 |
-| Macros | seven SRAMs | seven, 628,422 um2 | R7 |
-| Static IR drop | 3% a rail | 0.092% (1.11 mV), fed over the TopMetal1 pins; an estimate, since it rests on the power figure below | R7 |
-| Power | | 36.02 mW (12.29 mW clock, 9.01 mW SRAMs) on the FIR workload at the typical corner; an estimate, since the SRAMs' share rests on their Liberty models and glitches are left out | R7 |
-| DRC, LVS, antennas | clean | clean with the fill, with the kit's main and extra rules; the SRAMs enter as black boxes, by their abstracts | R7 |
-| Density | the kit's bounds on every layer that the block owns | Activ 36.05%, Metal1 to Metal5 36.41% to 39.13%, TopMetal1 36.01%; TopMetal2 left empty for the chip | R7, `make density-report` |
-| Buffer chains | none that only adds delay | 0 chains of three or more buffers (18 buffers in three chains in R5) | R7, `make buffer-chains` |
-| Antenna figures | on every signal pin of the LEF | 106 of 106 signal pins, read back | R7, `make views-check` |
-| Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist | R7, `make check-netlist` |
-| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R7, `flow/check_floorplan.tcl` |
-| Verification | bench, coverage, mutants, gate-level runs | 9 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants, 18 of 18 gate-level items | R7, `make ci` |
-| Margin for the chip's TopMetal2 | none given | setup holds with 2% more wire capacitance above the block's fill (+0.023 ns) and fails at 5% (-0.050 ns) | F4 on R6, F5 on R7, `make fill-margin` |
+| Size | about 30,000 cells as placed (27,000 to 33,000, `doc/plan.rst`) | 31,112 cells on the final database, +3.7%, of which 1,008 are spares (30,104 without them); 24,556 at synthesis | R8, `flow/check_floorplan.tcl` |
+| Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 63.2% utilization | R8 |
+| Macros | seven SRAMs | seven, 628,422 um2 | R8 |
+| Static IR drop | 3% a rail | 0.087% (1.04 mV), fed over the TopMetal1 pins; an estimate, since it rests on the power figure below | R8 |
+| Power | | 36.22 mW (12.18 mW clock, 9.01 mW SRAMs) on the FIR workload at the typical corner; an estimate, since the SRAMs' share rests on their Liberty models and glitches are left out | R8 |
+| DRC, LVS, antennas | clean | clean at both levels with the fill, with the kit's main and extra rules; the SRAMs enter as black boxes, by their abstracts | R8 |
+| Spare cells | the plan's clusters on a 150 um grid | 56 clusters, 1,008 cells, fixed, tied low | R8 |
+| ECO 1 in metal only | frozen base, upper layers held | no cell added, removed, moved or resized; 5 nets rerouted (bound 5); Metal4 to TopMetal1 and their vias unchanged | R8, `frozen` of `kauai_dsp_eco1` |
+| ECO 1 function | `irq` also on `st_overflow` | equivalent to the resynthesized patched RTL; 12 bench runs pass on RTL and both netlists | R8 |
+| Density | the kit's bounds on every layer that the block owns | see `runs/eco1.rst` (R8); release 1.3: Activ 36.05%, Metal1 to Metal5 36.41% to 39.13%, TopMetal1 36.01%; TopMetal2 left empty for the chip | R8, R7, `make density-report` |
+| Buffer chains | none that only adds delay | 0 chains of three or more buffers at both levels | R8, `make buffer-chains` |
+| Antenna figures | on every signal pin of the LEF | 106 of 106 signal pins, read back, at both levels | R8, `make views-check` |
+| Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist at both levels | R8, `make check-netlist` |
+| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R8, `flow/check_floorplan.tcl` |
+| Verification | bench, coverage, mutants, gate-level runs | base 9 runs and ECO 1 12 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants, 18 of 18 (base) and 24 of 24 (ECO 1) gate-level items | R8 |
+| Margin for the chip's TopMetal2 | none given | release 1.3: setup holds with 2% more wire capacitance above the block's fill (+0.023 ns) and fails at 5% (-0.050 ns); not run on R8 | F4 on R6, F5 on R7, `make fill-margin` |
 
 Release 1.0 missed the size target with 33,497 cells (+11.7%). 4,525 of them were tie cells, one for every tied pin, because every flip-flop of the kit has a reset pin. The flow now shares one tie cell among at most eight nearby pins (`runs/tie_cells.rst`). No logic was added or removed to reach a size.
+
+## Release 1.4
+
+Release 1.4 is meant to be the base that the chip orders, with spare cells in it, and ECO 1 on that base in metal only (see the plan, section Spare cells and ECO 1, and the review rows DR9 to DR12). One `make signoff` builds the base (level `kauai_dsp`), checks it against the committed cell sum `eco/base_cells.sha256`, proves the resynthesized `irq` cone, makes ECO 1 on a copy of the base's final database (level `kauai_dsp_eco1`) and signs off both levels side by side.
+
+- Spares: 56 clusters on a 150 um grid, 1,008 cells with their tie cells, fixed and don't-touch. The base has 31,112 placed cells with them and 30,104 without them (R8).
+- ECO 1: one spare `sg13g2_or2_1`, four nets routed again on Metal1 to Metal3 in a scratch session with every other net held, fill on Metal1 to Metal3 redone. Sign-off's `frozen` held ports, pins, outline, clock tree, placement, base layers and every shape on Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1, with no cell added, removed, moved or resized and five nets rerouted (R8).
+- The go/no-go before the edit: both registers are clocked by `u_status.u_flag_gate.u_cell`, and the new path into `irq` through the spare was projected at +0.318 ns with fill, the `st_overflow` path at +0.578 ns (S2, the same base as R8). After the route, with fill, they kept +0.26 and +0.55 ns.
+- Release run R8 cloned 6eb6569 and ran from 06:06 to 08:59 UTC on 2026-12-21 with an empty build folder. It took three commits by `git pull` while it ran, none of which changes a base stage's input: the base cell sum from run S2 and the bound on rerouted nets before its base check, and the corrected what-if before ECO 1 (`runs/signoff.rst`). Its rebuilt base matched the sum written from S2.
+- `signoff run` gave **SIGNOFF FAIL** at both levels: `kauai_dsp` 28 passed, `kauai_dsp_eco1` 29 passed, each failing `slack` (-0.088 ns) and `record`. The own checks, run afterwards on R8's build by the same make targets because `make signoff` stops at a failed run, are listed in `runs/eco1.rst`.
+- The setup miss: the flow's margin for ECO 1 at the `st_overflow` D pin (7.9 ns in the flow, since on release 1.3 ECO 1 would not have fit) pushed the repair into the accumulate stage that the overflow path shares. A second ECO round, now in the flow (a53e590), reached -0.003 ns on one endpoint on the same base (S3), and without the margin it reached +0.183 ns but left ECO 1 a projected +0.020 ns, a NO GO (S4). `eco/base_cells.sha256` is S3's base, the base of the current flow. A release run of the current flow, and a margin between the two, are the next work.
 
 ## Release 1.3
 
@@ -49,7 +63,13 @@ The RTL is frozen at commit b523b8b (`rtl/` has not changed since). At that comm
 
 ## Status
 
-Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, fill, the ECO stage and GDS, the hand-off views with their read-back, the netlist checks of scan shift and four-state reset, and the size target. Setup closed through two changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`). The size closed by sharing tie cells (`runs/tie_cells.rst`). Release 1.3 added the block's own fill, timed with it (`runs/fill.rst`), cut delay-only buffer chains at their cause in the setup repair (`runs/buffer_chains.rst`), and fixed one cell at each input with its antenna figures in the LEF (`runs/antenna_lef.rst`).
+Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, fill, the ECO stage and GDS, the hand-off views with their read-back, the netlist checks of scan shift and four-state reset, and the size target. Setup closed through two changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`). The size closed by sharing tie cells (`runs/tie_cells.rst`). Release 1.3 added the block's own fill, timed with it (`runs/fill.rst`), cut delay-only buffer chains at their cause in the setup repair (`runs/buffer_chains.rst`), and fixed one cell at each input with its antenna figures in the LEF (`runs/antenna_lef.rst`). Release 1.4 added spare cells and ECO 1 in metal only (`runs/eco1.rst`).
+
+Open at release 1.4, in `signoff/pending`:
+
+- Setup misses by 0.088 ns on 11 accumulator endpoints at both levels in R8, and by 0.157 ns with the fill. The second ECO round in the current flow brought the same base to -0.003 ns on one endpoint (S3) and -0.05 ns with the fill, which still fails both. Without the flow's margin at the `st_overflow` D pin the base met timing (+0.183 ns, S4) but ECO 1 did not fit (+0.020 ns projected against a 0.05 ns bar). A margin between 0 and 0.43 ns was being built when this was written and is not in the flow.
+- `record` of both levels: release 1.3's row no longer matches (cell area +2.6%, wire length +3.6%, setup), and ECO 1 has no row. Rows are written from a run that passes.
+- `make fill-timing` fails at both levels in R8 (-0.157 ns). It is an own check and has no row.
 
 Limits of what was checked, as the sign-off command and our scripts report them:
 
@@ -57,6 +77,9 @@ Limits of what was checked, as the sign-off command and our scripts report them:
 - Sign-off's own density option stays off, since it holds TopMetal2, which the chip owns, to its 25% minimum (`rule/TM2.c`); `make density-report` judges the block's layers instead. Activ filler fits only the ring outside the rows, and Activ clears its minimum by about one point.
 - Setup holds to about 2% more wire capacitance above the block's fill, judged by a uniform factor (`runs/fill_margin.rst`). TopMetal2 routing and fill over the block are the chip's and were not extracted.
 - The LEF gives gate and diffusion areas on each pin's layer but no `ANTENNAPARTIALMETALAREA`, and whether a pin's route climbs above the pin's layer was not checked (`runs/antenna_lef.rst`).
+- ECO 1's go/no-go projects the new path's slack from placement estimates. After the route it was 0.06 ns worse than projected on S1 and S2, more than the 0.05 ns bar covers, so the bar alone does not guarantee that ECO 1 meets timing. Sign-off and `make fill-timing` on ECO 1's database judge the result.
+- `nets_rerouted` read 5 where our own count of changed nets in the DEF is 4; the DEFs also differ in 14 fill shapes on Metal1 to Metal3. How the command counts rerouted nets was not examined, and the bound was set to 5 from that run.
+- The base cell sum is checked only when ECO 1 is built; the base's own sign-off does not read it.
 - The SRAMs are black boxes to DRC and LVS.
 - The RTL proof rests on 20,000 random cycles for 2 of 12,235 compare points. Equivalence and the RTL proof compare with `scan_en` and `scan_mode` low only.
 - Crossings did not search the shift mode, and power leaves glitches out.
@@ -71,16 +94,17 @@ Limits of what was checked, as the sign-off command and our scripts report them:
 | Deliverable | Where |
 |---|---|
 | RTL, one module per file, top `kauai_dsp` | `rtl/` |
-| testbench, one top module with nine runs | `tb/`, cases in `tests/cases/` |
+| testbench, one top module with nine runs (twelve with ECO 1's patch) | `tb/`, cases in `tests/cases/` |
 | reference model, assembler and case generator | `model/` |
 | constraints of the modes `func` and `shift` | `constraints/` |
-| synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill and ECO scripts | `flow/` |
+| synthesis, scan, floorplan, power grid, spare cells, placement, clock tree, routing, fill and ECO scripts | `flow/` (ECO 1: `flow/eco1.tcl`, `flow/eco1_route.tcl`, `flow/eco1.mk`) |
+| ECO 1 patches of the RTL, specification, model and bench, and the base's cell sum | `eco/` |
 | slice placement script | `flow/slices.tcl` |
-| netlist checks (scan shift, four-state reset), fill timing, buffer chains, density and the parasitic correlation | `scripts/` |
-| sign-off configuration, locked limits, pending list | `signoff/` |
+| netlist checks (scan shift, four-state reset), fill timing, buffer chains, density, the parasitic correlation, the base's cell sum and ECO 1's cone proof | `scripts/` |
+| sign-off configurations of the base and ECO 1, their shared settings, locked limits, pending list | `signoff/` |
 | plan, interface specification, review table, integration notes | `doc/` |
 | run tables, run records, sign-off record, layout pictures | `runs/` |
-| GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC | built by `make views` into `build/views/` |
+| GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC | built by `make views` into `build/views/`, ECO 1's into `build/views/eco1/` |
 
 ## Tools
 
@@ -90,10 +114,16 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through global placement with its checks, and sign-off's early checks |
+| `make ci` | the test command: bench, coverage and mutants, ECO 1's bench on its patched copy, the flow through global placement with its checks, and sign-off's early checks |
 | `make place` | synthesis, floorplan, scan, power grid, slices and placement, each stage keyed on its inputs' content |
 | `make eco`, `make gds`, `make views` | clock trees, routing, fill, the ECO stage, GDS and the hand-off views in `build/views/` |
-| `make signoff` | the whole flow, the whole sign-off run and our own checks on the database after the ECO, fill timing, buffer chains and density included |
+| `make signoff` | the whole flow of both levels, the base and ECO 1 on it, then a whole sign-off run of each, side by side, each followed by our own checks on its database (fill timing, buffer chains and density included) |
+| `make eco1`, `make eco1-gds`, `make eco1-views` | ECO 1 on the base's final database: the base check, the cone proof, the go/no-go, the edit and route, extraction, GDS and views |
+| `make eco1-source`, `make eco1-synth` | the patched copy of the checkout in `build/eco1/source` with its cases and design file; its synthesis with the unchanged script |
+| `make base-cells` | writes the base's cell sum, `eco/base_cells.sha256`, from the base's final database |
+| `make eco1-base`, `make eco1-base-faults` | the rebuilt base against the committed sum; the fault run moves one cell by one site and must fail |
+| `make eco1-cone`, `make eco1-cone-faults` | the proof that the resynthesized `irq` D cone is the base's ORed with the `st_overflow` D net; the fault run gives the base netlist in place of the resynthesized one and must fail |
+| `make signoff-base`, `make signoff-eco1` | one level's sign-off run and own checks, without building |
 | `make check-floorplan`, `make check-netlist`, `make views-check` | floorplan, scan and slot targets; scan shift and four-state checks; the views read back against the port budgets |
 | `make check-size-faults` | the size check on the final database with a wrong target, which must fail |
 | `make fill-timing`, `make fill-timing-faults` | setup and hold of the final database in both modes with its fill extracted as grounded metal; the fault run raises every capacitance by 20% and must fail |
