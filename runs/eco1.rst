@@ -121,8 +121,8 @@ The own checks were run on R8's build afterwards, by the targets that ``make sig
      - pass, 0 delay-only chains
      - pass, 0 delay-only chains
    * - density
-     - DENSITY_BASE
-     - DENSITY_ECO1
+     - pass, Activ 36.17%, Metal1 to Metal5 36.48% to 38.58%, TopMetal1 36.01%
+     - pass, the same figures to two decimals
 
 Second ECO round
 ================

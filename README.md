@@ -24,7 +24,7 @@ The design is **not signed off** at release 1.4. Release 1.4 adds spare cells to
 | Spare cells | the plan's clusters on a 150 um grid | 56 clusters, 1,008 cells, fixed, tied low | R8 |
 | ECO 1 in metal only | frozen base, upper layers held | no cell added, removed, moved or resized; 5 nets rerouted (bound 5); Metal4 to TopMetal1 and their vias unchanged | R8, `frozen` of `kauai_dsp_eco1` |
 | ECO 1 function | `irq` also on `st_overflow` | equivalent to the resynthesized patched RTL; 12 bench runs pass on RTL and both netlists | R8 |
-| Density | the kit's bounds on every layer that the block owns | see `runs/eco1.rst` (R8); release 1.3: Activ 36.05%, Metal1 to Metal5 36.41% to 39.13%, TopMetal1 36.01%; TopMetal2 left empty for the chip | R8, R7, `make density-report` |
+| Density | the kit's bounds on every layer that the block owns | Activ 36.17%, Metal1 to Metal5 36.48% to 38.58%, TopMetal1 36.01% at both levels; TopMetal2 left empty for the chip | R8, `make density-report` |
 | Buffer chains | none that only adds delay | 0 chains of three or more buffers at both levels | R8, `make buffer-chains` |
 | Antenna figures | on every signal pin of the LEF | 106 of 106 signal pins, read back, at both levels | R8, `make views-check` |
 | Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist at both levels | R8, `make check-netlist` |
