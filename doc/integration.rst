@@ -7,7 +7,7 @@ The tile is delivered as one hard macro, ``kauai_dsp``, which sits between the c
 Release figures
 ===============
 
-Release 1.4, the base with spare cells and ECO 1 on it, is not signed off. Its release run R8 missed setup by 0.088 ns on 11 accumulator endpoints at both levels, and every other check of the sign-off command passed (``runs/signoff.rst``). Until a release 1.4 run passes, release 1.3 below is the block to integrate, and release 1.4's figures, in ``runs/eco1.rst``, are not for hand-off.
+Release 1.4, the base with spare cells and ECO 1 on it, is not signed off. Its release run R8 missed setup by 0.088 ns on 11 accumulator endpoints at both levels, and every other check of the sign-off command passed (``runs/signoff.rst``). The flow has since been changed and its base meets setup, but no whole run of it has been made. Until a release 1.4 run passes, release 1.3 below is the block to integrate, and release 1.4's figures, in ``runs/eco1.rst``, are not for hand-off.
 
 Release 1.3 is commit 24ef667. Its release run R7 built the block with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS, and ``signoff run --release`` on the same build passed as well. Its figures, as sign-off and our checks reported them:
 

@@ -223,7 +223,7 @@ ECO 1
 
 ECO 1 loads ``irq`` with ``error_next | signal_next | overflow_next``. No port, register, clock gate or budget changes. ``irq`` and the three flags share one clock gate, which already opens on ``overflow``, and ``irq`` stays a register output with its 4.2 ns budget.
 
-The new path into ``irq`` is the ``st_overflow`` path with an or2 and up to a few hundred microns of wire added, about 0.37 ns at the slow corner. Release 1.3's database had 0.26 ns there, so the base flow times the paths into the ``st_overflow`` D pin to 7.9 ns, 0.43 ns under the period, while sign-off times them to the period. The repair that meets this works on the accumulate stage, through which that path runs, and release 1.4's first run missed setup there (``runs/eco1.rst``).
+The new path into ``irq`` is the ``st_overflow`` path with an or2 and up to a few hundred microns of wire added, about 0.37 ns at the slow corner. Release 1.3's database had 0.26 ns there, so the base flow times the paths into the ``st_overflow`` D pin to 8.08 ns, 0.25 ns under the period, while sign-off times them to the period. The repair that meets this works on the accumulate stage, through which that path runs. With 0.43 ns, release 1.4's first run missed setup there, and with none the second ECO round left ECO 1 no room (``runs/eco1.rst``).
 
 - ``eco/eco1_irq_overflow/`` holds the patches of the RTL (one line of ``kauai_status.sv``), the specification, the reference model and the bench. ``make eco1-source`` applies them to a copy of the checkout in ``build/eco1/source``, regenerates every bench case from the patched model there, and writes the copy's design file. The copy is synthesized with the unchanged script for equivalence.
 - Before any edit, ``flow/eco1.tcl`` checks on the base's final database that both registers take their clock from one gate instance and reads the setup slack at both D pins at the slow corner with the fill extracted as grounded metal. ``make eco1-cone`` proves that the resynthesized ``irq`` D cone equals the base's ``irq`` D cone ORed with the base's ``st_overflow`` D net, with every register, clock gate and SRAM cut out (``scripts/eco1_cone.py``).

@@ -1,3 +1,3 @@
 # Written by make base-cells (scripts/base_cells.tcl) from the base's final database.
-instances 91658
-sha256 394e8dffa9a0afc59c57e47bf6a7a824aba80113e4836dcbc37421cd1f82a3a5
+instances 91429
+sha256 97c15810cc99a27454bfdbf09ea28d33c2c1e997f6ea4cb64d1675e74929d73b

@@ -162,8 +162,25 @@ The flow's ECO repairs against the final extraction with fill, then routes the n
      - +0.13 ns
      - +0.183 ns
      - **NO GO**, +0.020 ns
+   * - S5, two rounds
+     - margin 0.25 ns
+     - +0.231 ns
+     - +0.305 ns
+     - GO, +0.387 ns
 
-A third round lost ground, so the flow keeps two (commit a53e590), and ``eco/base_cells.sha256`` holds S3's base, which is what the current flow builds. The second round took 0.085 ns from the ``st_overflow`` D pin on S1's base, which is why S4 has no room for ECO 1. With the margin it closed the base to within 3 ps, but not to zero. A margin of 0.25 ns was being built from the floorplan on when this was written (S5), and neither it nor a release run of the current flow has a result here.
+A third round lost ground, so the flow keeps two (commit a53e590). The second round took 0.085 ns from the ``st_overflow`` D pin on S1's base, which is why S4 has no room for ECO 1. With the 0.43 ns margin it closed the base to within 3 ps, but not to zero.
+
+S5 then built the base from the floorplan on with a 0.25 ns margin (the flow times the paths into ``st_overflow`` D to 8.08 ns) and two rounds. It meets both bars:
+
+::
+
+   figures: period_ns=8.333 setup_slack_ns=0.30544 hold_slack_ns=0.051823
+   FILL TIMING func: setup 0.231 ns (slow) at u_datapath.u_multiplier.c_mantissa[26]$_SDFF_PP0_/D, hold 0.059 ns (fast) at u_prog_ram.u_macro/A_DIN[10]
+   ECO1 spare: spare_30_or2, 107.8 um of Manhattan wire
+   ECO1 what-if, st_overflow path through spare_30_or2/B into irq: 0.238 ns estimated cost, 0.387 ns projected with fill (bar 0.05 ns)
+   ECO1 GO: every projected slack is above the bar
+
+This is the current flow, and ``eco/base_cells.sha256`` holds S5's base (91,429 instances). On S5 only sign-off's ``slack`` (with the stale pending row as its only failure), fill timing in func mode and the go/no-go were run. ECO 1 was not made on it, and no whole run of the current flow was made.
 
 Checks seen to fail
 ===================

@@ -465,4 +465,4 @@ Both sign-off runs then failed setup, on the base's accumulate loop, and ``recor
 
 Every other check passed at both levels: DRC with the kit's extra rules, LVS, routing, antennas, grid, IR drop, power, equivalence (ECO 1 against its resynthesized copy), the RTL proof, the gate-level runs (ECO 1's twelve bench runs among them), crossings, clocks and electrical. ``frozen`` of ECO 1 held ports, pins, pin order, outline, clock tree, placement, base layers and every shape on Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1, with no cell added, removed, moved or resized and five nets rerouted.
 
-Against R7, the placed cells went from 29,828 to 31,112 (30,104 without the 1,008 spares), cell area from 507,988 to 521,070 um2 (+2.6%), wire length from 2,329,699 to 2,413,024 um (+3.6%), power from 36.02 to 36.22 mW, and setup from +0.121 to -0.088 ns. Hold stayed at +0.058 ns. The trial S1, whose base differs from R8's only by the flow's margin at the ``st_overflow`` D pin (and the tie net names), read +0.027 ns by sign-off's extraction with ECO 1 on it. The path into ``st_overflow`` runs through the accumulate stage, so the repair that met the margin there worked on the same logic as the accumulator paths. The setup miss and both record rows stand in ``signoff/pending``. A second ECO round, committed after R8 as a53e590, reached -0.003 ns on S2's base (run S3, ``eco1.rst``), and no whole run of it has been made.
+Against R7, the placed cells went from 29,828 to 31,112 (30,104 without the 1,008 spares), cell area from 507,988 to 521,070 um2 (+2.6%), wire length from 2,329,699 to 2,413,024 um (+3.6%), power from 36.02 to 36.22 mW, and setup from +0.121 to -0.088 ns. Hold stayed at +0.058 ns. The trial S1, whose base differs from R8's only by the flow's margin at the ``st_overflow`` D pin (and the tie net names), read +0.027 ns by sign-off's extraction with ECO 1 on it. The path into ``st_overflow`` runs through the accumulate stage, so the repair that met the margin there worked on the same logic as the accumulator paths. The setup miss and both record rows stand in ``signoff/pending``. A second ECO round, committed after R8 as a53e590, reached -0.003 ns on S2's base (run S3), and with a 0.25 ns margin in place of 0.43 ns the base built from the floorplan on reached +0.305 ns (run S5, ``eco1.rst``). No whole run of that flow has been made.

@@ -6,11 +6,11 @@ kauai-dsp is a binary32 multiply-accumulate tile for IHP SG13G2, hardened as one
 
 ## Targets and results
 
-The design is **not signed off** at release 1.4. Release 1.4 adds spare cells to the base and makes ECO 1, which raises `irq` on saturation, in metal only on them. Its release run R8 built both levels from an empty build folder with one `make signoff` and ran sign-off on each. Every check passed at both levels except setup at the slow corner, which misses by 0.088 ns on 11 accumulator endpoints of the base, and the `record` rows. ECO 1 itself passed `frozen` with every upper layer held, its equivalence, its bench and DRC and LVS. Both misses stand in `signoff/pending`. A second ECO round, committed after R8 (a53e590), brought the same base to -0.003 ns (run S3), and no whole run of it has been made. Release 1.3 (commit 24ef667, run R7) stays the last release that was signed off. The figures below come from run R8 unless stated (`runs/signoff.rst`, `runs/eco1.rst`).
+The design is **not signed off** at release 1.4. Release 1.4 adds spare cells to the base and makes ECO 1, which raises `irq` on saturation, in metal only on them. Its release run R8 built both levels from an empty build folder with one `make signoff` and ran sign-off on each. Every check passed at both levels except setup at the slow corner, which misses by 0.088 ns on 11 accumulator endpoints of the base, and the `record` rows. ECO 1 itself passed `frozen` with every upper layer held, its equivalence, its bench and DRC and LVS. After R8 the flow gained a second ECO round and a smaller margin for ECO 1 (0.25 ns in place of 0.43 ns). Built with both from the floorplan on (run S5), the base reads +0.305 ns by sign-off's extraction and +0.231 ns with the fill, and ECO 1's go/no-go projects +0.387 ns. No whole run of the current flow has been made, so only the `record` rows stand in `signoff/pending`, and release 1.4 is not signed off until such a run passes. Release 1.3 (commit 24ef667, run R7) stays the last release that was signed off. The figures below come from run R8 unless stated (`runs/signoff.rst`, `runs/eco1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner with OCV | **-0.088 ns** by sign-off's extraction at both levels, 11 accumulator endpoints; -0.157 ns with the fill as grounded metal. -0.003 ns with the second ECO round on the same base | R8, `make fill-timing`; S3 |
+| Core clock, setup | 8.333 ns at the slow corner with OCV | **-0.088 ns** by sign-off's extraction at both levels, 11 accumulator endpoints; -0.157 ns with the fill as grounded metal. With the current flow +0.305 ns, and +0.231 ns with the fill (base only, `--only slack`) | R8, `make fill-timing`; S5 |
 | Hold | every corner | +0.058 ns at the fast corner (+0.063 ns with the fill) | R8 |
 | Clocks | skew at port registers, slew | port skew 0.154 ns, clock slew 57 ps, all 16 items pass | R8 |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | R8 |
@@ -43,7 +43,7 @@ Release 1.4 is meant to be the base that the chip orders, with spare cells in it
 - The go/no-go before the edit: both registers are clocked by `u_status.u_flag_gate.u_cell`, and the new path into `irq` through the spare was projected at +0.318 ns with fill, the `st_overflow` path at +0.578 ns (S2, the same base as R8). After the route, with fill, they kept +0.26 and +0.55 ns.
 - Release run R8 cloned 6eb6569 and ran from 06:06 to 08:59 UTC on 2026-12-21 with an empty build folder. It took three commits by `git pull` while it ran, none of which changes a base stage's input: the base cell sum from run S2 and the bound on rerouted nets before its base check, and the corrected what-if before ECO 1 (`runs/signoff.rst`). Its rebuilt base matched the sum written from S2.
 - `signoff run` gave **SIGNOFF FAIL** at both levels: `kauai_dsp` 28 passed, `kauai_dsp_eco1` 29 passed, each failing `slack` (-0.088 ns) and `record`. The own checks, run afterwards on R8's build by the same make targets because `make signoff` stops at a failed run, are listed in `runs/eco1.rst`.
-- The setup miss: the flow's margin for ECO 1 at the `st_overflow` D pin (7.9 ns in the flow, since on release 1.3 ECO 1 would not have fit) pushed the repair into the accumulate stage that the overflow path shares. A second ECO round, now in the flow (a53e590), reached -0.003 ns on one endpoint on the same base (S3), and without the margin it reached +0.183 ns but left ECO 1 a projected +0.020 ns, a NO GO (S4). `eco/base_cells.sha256` is S3's base, the base of the current flow. A release run of the current flow, and a margin between the two, are the next work.
+- The setup miss: the flow's margin for ECO 1 at the `st_overflow` D pin (7.9 ns in the flow, since on release 1.3 ECO 1 would not have fit) pushed the repair into the accumulate stage that the overflow path shares. A second ECO round reached -0.003 ns on one endpoint on the same base (S3). Without the margin it reached +0.183 ns but left ECO 1 a projected +0.020 ns, a NO GO (S4). With a 0.25 ns margin and two rounds, built from the floorplan on (S5), the base reads +0.305 ns at sign-off and +0.231 ns with the fill, and ECO 1 projects +0.387 ns. That is the current flow, and `eco/base_cells.sha256` is S5's base (91,429 instances). A release run of it is the next work.
 
 ## Release 1.3
 
@@ -67,9 +67,8 @@ Closed: the specification and plan with the review table, the reference model, t
 
 Open at release 1.4, in `signoff/pending`:
 
-- Setup misses by 0.088 ns on 11 accumulator endpoints at both levels in R8, and by 0.157 ns with the fill. The second ECO round in the current flow brought the same base to -0.003 ns on one endpoint (S3) and -0.05 ns with the fill, which still fails both. Without the flow's margin at the `st_overflow` D pin the base met timing (+0.183 ns, S4) but ECO 1 did not fit (+0.020 ns projected against a 0.05 ns bar). A margin between 0 and 0.43 ns was being built when this was written and is not in the flow.
+- R8 missed setup by 0.088 ns on 11 accumulator endpoints at both levels, and by 0.157 ns with the fill (`make fill-timing`). The current flow (0.25 ns margin, two ECO rounds) was built once, as S5, and checked by sign-off's `slack` (+0.305 ns), by `make fill-timing` in func mode (+0.231 ns) and by ECO 1's go/no-go (+0.387 ns projected). Its other checks, ECO 1 on it and a whole sign-off run of both levels were not run.
 - `record` of both levels: release 1.3's row no longer matches (cell area +2.6%, wire length +3.6%, setup), and ECO 1 has no row. Rows are written from a run that passes.
-- `make fill-timing` fails at both levels in R8 (-0.157 ns). It is an own check and has no row.
 
 Limits of what was checked, as the sign-off command and our scripts report them:
 
