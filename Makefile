@@ -108,7 +108,7 @@ $(STAMPS)/repair_timing-$(REPAIR_TIMING_KEY): $(STAMPS)/detail_place-$(DETAIL_PL
 ci:
 	signoff run signoff/kauai_dsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory eco1-source
-	signoff run signoff/kauai_dsp_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
+	signoff run signoff/kauai_dsp_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/kauai_dsp.toml --early $(BUILD)/3_4_global_place.odb
 

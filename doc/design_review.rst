@@ -126,7 +126,7 @@ Release 1.4 added spare cells to the base and made ECO 1 on them (see the plan, 
      - ``irq`` has a clock gate of its own that opens on error, signal and clear only. An overflow alone sets ``st_overflow`` and the ``irq`` D pin reads 1, but ``irq`` does not load until the next error or signal.
      - medium
      - Before any edit, the ECO script confirms that ``irq`` and ``st_overflow`` are clocked by one gate instance, and ``make eco1-cone`` proves that the resynthesized ``irq`` D cone is the base cone ORed with the ``st_overflow`` D net.
-     - ``irq_overflow``, ``irq_clear`` and ``irq_reset`` on RTL and on both netlists of ``kauai_dsp_eco1``, its equivalence, and ``make eco1-cone-faults``, in which the base netlist in place of the resynthesized one fails
+     - ``irq_overflow``, ``irq_clear`` and ``irq_reset`` on RTL and on both netlists of ``kauai_dsp_eco1``, its equivalence, ``make eco1-cone-faults``, in which the base netlist in place of the resynthesized one fails, and the sign-off faults of ``kauai_dsp_eco1``: the spare on the ``st_error`` D net fails equivalence, and ``irq`` without ``overflow_next`` fails the bench
    * - DR12
      - Overflow is set late in the cycle by the accumulate or store stage. At a 150 um cluster pitch the farthest point is 150 um of Manhattan wire from a cluster, not about 100, and three such wires with an or2 add about 0.4 ns (estimated), more than the block's +0.073 ns of setup slack with fill.
      - medium

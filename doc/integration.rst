@@ -493,7 +493,7 @@ The reference model (``model/kauai_model.py``) gives the outputs that the RTL mu
    * - ``signoff run signoff/kauai_dsp.toml --only gatesim``
      - every run on the synthesized netlist and on the final netlist that the configuration names, from three random starts and from all ones
    * - ``make ci``
-     - the bench with coverage and mutants, then the flow through global placement
+     - the bench with coverage and mutants, the same three on ECO 1's patched copy, then the flow through global placement
 
 Each case is simulated in the model under five host policies, which must all give the same checked outputs: one lets the program run after every word, one queues every word up to the testbench's next wait, and three stop the program at random points. The testbench plays the script on the ports, checks every output word and flag against the expected list and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
 

@@ -189,3 +189,4 @@ Checks seen to fail
 - The cone proof with the base netlist in place of the resynthesized one (``make eco1-cone-faults``): ``FAIL eco1 cone: the cones differ``.
 - The go/no-go on release 1.3's database (above) and on S4: ``ECO1 NO GO: the projected slack is under the bar``.
 - The patched bench on the unpatched RTL: the three new runs and ``arith`` fail with ``irq low with st_error 0 st_overflow 1``.
+- The two faults of ``signoff/kauai_dsp_eco1.toml``, run by ``signoff run signoff/kauai_dsp_eco1.toml --only faults`` on run S1's ECO 1 build: ``eco1_spare_on_st_error`` (``tests/faults/eco1_wrong_net.tcl`` moves ``spare_30_or2/B`` from the ``st_overflow`` D net to the ``st_error`` D net) was ``caught by equiv:registers: 1 of 3651 registers' next states differ from the synthesised netlist: u_status.irq``, and ``eco1_irq_without_overflow`` (``tests/faults/eco1_drop_overflow.sh`` drops ``overflow_next`` from the ``irq`` line of the patched copy) was caught by the bench, ``BENCH FAIL arith: irq low with st_error 0 st_overflow 1``.

@@ -47,3 +47,20 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 5
+
+# FAULTS
+# ECO 1 made on the wrong net: the spare or2 takes the st_error D net in
+# place of the st_overflow D net, which the base's irq cone already reads.
+# The ECO database then no longer equals the resynthesized copy.
+[[fault]]
+name = "eco1_spare_on_st_error"
+build = "openroad -no_init -exit tests/faults/eco1_wrong_net.tcl"
+needs = ["build/eco1/7_final.odb"]
+fails = "equiv"
+
+# The mutant of ECO 1's RTL line that drops overflow_next from irq: the
+# patched bench must catch it.
+[[fault]]
+name = "eco1_irq_without_overflow"
+build = "sh tests/faults/eco1_drop_overflow.sh"
+fails = "bench"

@@ -113,7 +113,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, ECO 1's bench on its patched copy, the flow through global placement with its checks, and sign-off's early checks |
+| `make ci` | the test command: bench, coverage and mutants, and the same three on ECO 1's patched copy, the flow through global placement with its checks, and sign-off's early checks |
 | `make place` | synthesis, floorplan, scan, power grid, slices and placement, each stage keyed on its inputs' content |
 | `make eco`, `make gds`, `make views` | clock trees, routing, fill, the ECO stage, GDS and the hand-off views in `build/views/` |
 | `make signoff` | the whole flow of both levels, the base and ECO 1 on it, then a whole sign-off run of each, side by side, each followed by our own checks on its database (fill timing, buffer chains and density included) |
