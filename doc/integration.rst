@@ -562,7 +562,13 @@ Spare cells and ECO 1
 
 Release 1.4's base carries 56 clusters of spare gates (1,008 cells with their tie cells) on a 150 um grid over the rows, so a later change can be made in metal only. Each cluster holds inverters, NAND, NOR, AND, OR, AOI, OAI, XOR and MUX gates, a buffer and an unconnected antenna diode, all fixed and tied low (see the plan, section Spare cells and ECO 1). There are no spare flip-flops.
 
+Where they are: ``runs/kauai_dsp_spares.png`` shows the clusters over the registers and macros, and ``make spares`` prints each figure from the base's final database. The clusters stand in the channel between the two macro rows, in the rows east of the north macros, at both ends of the south macro row and in the gap between its two pairs of banks. No cluster stands under a macro, a halo or the slot registers' columns, so the registers farthest from a cluster are those packed against the macros, and the distance that a change may need is given in ``runs/eco1.rst`` (section Spares).
+
+How a later metal ECO uses them: each cluster is named ``spare_NN_*`` with the cell's kind as suffix (``inv_0``, ``nand2_1``, ``or2``, ``mux2`` and so on), and each spare input sits on a tie net ``spare_NN_tie_K_low``. A change is made as ECO 1 was (``flow/eco1.tcl``): find the registers by query, take the free spare of the needed kind with the shortest wire, lift its don't-touch, move its inputs from the tie net onto the logic, then route only the touched nets on Metal1 to Metal3 in a scratch session from the DEF with every other net held as special wiring, splice the new wiring back and redo the fill on those layers. The change gets a configuration of its own with a ``[frozen]`` table against the base's final database, as ``signoff/kauai_dsp_eco1.toml`` has. A spare that has been used is no longer tied, so a later ECO finds it taken. ECO 1 used ``spare_30_or2``.
+
 ECO 1 raises ``irq`` on ``st_overflow`` as well (see the interface specification, section ECO 1). It uses one spare ``sg13g2_or2_1`` and changes only Metal1 to Metal3, Via1 and Via2 and the fill on those layers. Cells, pins, the clock tree and every shape on Metal4, Metal5, TopMetal1 and their vias are those of the base, as sign-off's ``frozen`` check of ``kauai_dsp_eco1`` confirms. A chip that ordered release 1.4's base layers takes ECO 1 as new Metal1, Via1, Metal2, Via2 and Metal3 masks. The base's cells are summed in ``eco/base_cells.sha256``, and ECO 1 is only made on a base that matches it.
+
+At the ports ECO 1 changes only what ``irq`` does: it now also rises one cycle after ``st_overflow`` is set, and the clear packet and a core reset clear it as before. No port, pin, pin shape, clock or constraint changes. ``irq`` is still driven by the same register through the same output cell, so its timing arc in the views is that of the base up to the extraction of the rerouted Metal1 to Metal3 wires inside the block.
 
 Netlist checks
 ==============

@@ -21,7 +21,7 @@ VIEWS := build/views
 FINAL ?= $(BUILD)
 CHECKS_OUT ?= build
 
-.PHONY: cts route final eco gds views signoff signoff-base check-size-faults picture-routed density-report fill-margin port-cells \
+.PHONY: cts route final eco gds views signoff signoff-base check-size-faults picture-routed spares density-report fill-margin port-cells \
 	buffer-chains fill-timing fill-timing-faults
 
 # CLOCK TREE
@@ -163,6 +163,15 @@ port-cells: eco
 picture-routed: gds
 	klayout -b -r flow/picture_routed.py -rd gds_file=$(BUILD)/7_final.gds \
 		-rd png_file=runs/kauai_dsp_routed.png > $(LOGS)/picture_routed.log 2>&1
+
+# SPARES
+# The spare clusters of the base's final database, the distance from each
+# register to the nearest one, and their picture in runs/.
+spares: eco
+	SPARES_DB=$(BUILD)/7_final.odb SPARES_DIR=$(BUILD) $(OPENROAD) flow/spares.tcl > $(LOGS)/spares.log 2>&1 \
+		|| { tail -n 5 $(LOGS)/spares.log; exit 1; }
+	@grep -E '^(spares|FAIL)' $(LOGS)/spares.log
+	klayout -b -r flow/spares.py -rd boxes_file=$(BUILD)/spares.txt -rd png_file=runs/kauai_dsp_spares.png
 
 # BUFFER CHAINS
 # Fails on any chain of three or more buffers in series that only adds delay
