@@ -7,35 +7,35 @@ The tile is delivered as one hard macro, ``kauai_dsp``, which sits between the c
 Release figures
 ===============
 
-Release 1.4, the base with spare cells and ECO 1 on it, is not signed off. Its release run R8 missed setup by 0.088 ns on 11 accumulator endpoints at both levels, and every other check of the sign-off command passed (``runs/signoff.rst``). The flow has since been changed and its base meets setup, but no whole run of it has been made. Until a release 1.4 run passes, release 1.3 below is the block to integrate, and release 1.4's figures, in ``runs/eco1.rst``, are not for hand-off.
+Release 1.4 is the block to integrate. Its release run R10 (commit 50693c1) built the base with spare cells (``kauai_dsp``) and ECO 1 on it (``kauai_dsp_eco1``) with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS at both levels, every own check passed on both, and ``signoff run --release`` on the same build passed at both as well (``runs/signoff.rst``). The hand-off is ECO 1's view set, ``build/views/eco1/`` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC). The base's views in ``build/views/`` describe the layers that the chip orders first; ECO 1 changes only Metal1 to Metal3 and their vias. Release 1.3 (commit 24ef667, run R7) is superseded.
 
-Release 1.3 is commit 24ef667. Its release run R7 built the block with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS, and ``signoff run --release`` on the same build passed as well. Its figures, as sign-off and our checks reported them:
+ECO 1's figures in R10, as sign-off and our checks reported them; the base's differ only where the table says:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - R7
+     - R10, ECO 1
    * - setup at the slow corner, ``clk_core`` at 8.333 ns
-     - +0.121 ns (sign-off, without fill), +0.073 ns (fill as grounded metal)
+     - +0.305 ns (sign-off, without fill), +0.231 ns (fill as grounded metal)
    * - hold, fast and slow corner
-     - +0.048 ns, +0.127 ns (sign-off); +0.057 ns at the fast corner with the fill
+     - +0.052 ns, +0.142 ns (sign-off); +0.059 ns at the fast corner with the fill
    * - port skew, clock slew, clock skew
-     - 0.154 ns, 61 ps, 0.379 ns
+     - 0.154 ns, 60 ps, 0.359 ns
    * - clock arrival at the slow corner (sign-off's figure ``clock_arrival``)
-     - ``clk_core`` 2.014 ns, ``clk_fab`` 1.687 ns
+     - ``clk_core`` 2.011 ns, ``clk_fab`` 1.740 ns
    * - placed cells, cell area, utilization
-     - 29,828, 507,988 um2, 62.5%
+     - 30,824 (1,008 of them spares), 515,328 um2, 62.9%
    * - wire length, vias
-     - 2,329,699 um, 235,425
+     - 2,319,710 um (the base 2,319,610 um), 239,660
    * - power on the FIR workload (typical corner, an estimate)
-     - 36.02 mW (12.29 mW clock, 9.01 mW SRAMs)
+     - 35.80 mW (12.12 mW clock, 9.01 mW SRAMs)
    * - static IR drop (an estimate)
-     - 0.092% (1.11 mV)
+     - 0.094% (1.13 mV)
    * - DRC, LVS, router, antennas
      - clean, with the fill
-   * - setup with 2% and 5% more wire capacitance above the block's fill (``make fill-margin``)
-     - +0.023 ns, -0.050 ns
+   * - setup with 2% and 5% more wire capacitance above the block's fill (``scripts/fill_margin.tcl``, run F6)
+     - +0.163 ns, +0.038 ns
 
 Pins
 ====
@@ -79,7 +79,7 @@ The block routes its signals on Metal2 to Metal5 and its grid on Metal1, Metal5 
 Fill and density
 ================
 
-The block fills the layers that it owns. Metal1 to Metal5 and TopMetal1 carry metal fill (datatype 22) in the database and the GDS, placed by ``density_fill`` with the block's own rules (``flow/fill_rules.json``) 1.5 um inside the die edge. Activ filler lies in the ring between the core and the die edge only, since rows and SRAMs fill the core from edge to edge and no filler may lie over a cell. GatPoly needs none. The kit's density deck (``make density-report``) on the GDS of the release run reads:
+The block fills the layers that it owns. Metal1 to Metal5 and TopMetal1 carry metal fill (datatype 22) in the database and the GDS, placed by ``density_fill`` with the block's own rules (``flow/fill_rules.json``) 1.5 um inside the die edge. Activ filler lies in the ring between the core and the die edge only, since rows and SRAMs fill the core from edge to edge and no filler may lie over a cell. GatPoly needs none. The kit's density deck (``make density-report``) on the GDS of each release run reads:
 
 .. list-table::
    :header-rows: 1
@@ -87,47 +87,57 @@ The block fills the layers that it owns. Metal1 to Metal5 and TopMetal1 carry me
    * - Layer
      - Without fill (release 1.2)
      - With the block's fill (release 1.3)
+     - With the block's fill (release 1.4, R10, both levels)
      - Kit's bounds
    * - Activ
      - 32.94%
      - 36.05%
+     - 36.10%
      - 35% to 55%
    * - GatPoly
      - 22.72%
      - 22.72%
+     - 22.64%
      - at least 15%
    * - Metal1
      - 27.95%
      - 36.41%
+     - 36.47%
      - 35% to 60%
    * - Metal2
      - 17.50%
      - 38.22%
+     - 38.27%
      - 35% to 60%
    * - Metal3
      - 22.55%
      - 37.66%
+     - 37.94%
      - 35% to 60%
    * - Metal4
      - 19.60%
      - 38.16%
+     - 38.45%
      - 35% to 60%
    * - Metal5
      - 13.99%
      - 39.13%
+     - 39.24%
      - 35% to 60%
    * - TopMetal1
      - 5.79%
      - 36.01%
+     - 36.01%
      - 25% to 70%
    * - TopMetal2
+     - 0.00%
      - 0.00%
      - 0.00%
      - the chip's
 
 The chip's fill step must leave Activ to TopMetal1 inside the outline as they are, and fills and routes TopMetal2 over the block. The fill keeps 0.5 to 2.0 um from other metal on Metal1 to Metal5, more on the layers of the long buses, and 4.9 um on TopMetal1.
 
-Sign-off's extraction passes over fill. The flow and ``make fill-timing`` therefore extract the fill as grounded metal, a bound above the floating fill, and the ECO stage repairs with it. The block's setup, hold and views count the fill that way (``runs/fill.rst``): the SPEF and Liberty views of release 1.3 include it. ``make fill-margin`` gives what the chip may still add above the block, TopMetal2 routing and its fill, as a uniform rise of every wire capacitance on top of the filled extraction:
+Sign-off's extraction passes over fill. The flow and ``make fill-timing`` therefore extract the fill as grounded metal, a bound above the floating fill, and the ECO stage repairs with it. The block's setup, hold and views count the fill that way (``runs/fill.rst``): the SPEF and Liberty views of release 1.4 include it. ``make fill-margin`` gives what the chip may still add above the block, TopMetal2 routing and its fill, as a uniform rise of every wire capacitance on top of the filled extraction:
 
 .. list-table::
    :header-rows: 1
@@ -136,22 +146,22 @@ Sign-off's extraction passes over fill. The flow and ``make fill-timing`` theref
      - Setup slack
      - Endpoints below 0 ns
    * - as extracted
-     - +0.073 ns
+     - +0.231 ns
      - 0
    * - +2%
-     - +0.023 ns
+     - +0.163 ns
      - 0
    * - +5%
-     - -0.050 ns
-     - 4
+     - +0.038 ns
+     - 0
    * - +10%
-     - -0.231 ns
-     - 52
+     - -0.201 ns
+     - 40
    * - +20%
-     - -0.743 ns
-     - 474
+     - -0.693 ns
+     - 369
 
-Hold at the fast corner stays at +0.057 ns or better in all five. If the chip's TopMetal2 raises the block's wire capacitance by more than about 3%, the block must be timed again with it extracted. The grounded fill is a bound from above, so the floating fill in silicon leaves somewhat more room.
+These are ECO 1's figures in R10 (run F6 in ``runs/fill_margin.rst``). Hold at the fast corner stays at +0.059 ns or better in all five. If the chip's TopMetal2 raises the block's wire capacitance by more than about 5%, the block must be timed again with it extracted. The grounded fill is a bound from above, so the floating fill in silicon leaves somewhat more room.
 
 Supplies
 ========
@@ -174,12 +184,12 @@ The block has one supply, ``VDD`` at 1.2 V nominal, and one ground, ``VSS``. The
      - 2.2 um
      - x = 23.68 + 75.6 k um, k = 0 to 30
 
-The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 36.02 mW on the FIR workload at the typical corner in the release run R7, about 30 mA at 1.2 V. The figure is an estimate: the SRAMs' 9.01 mW of it comes from their Liberty models, and glitches are not counted.
+The straps are set by ``flow/pdn.tcl`` (2.2 um every 75.6 um from a 13.6 um offset), and the centres above were read from the same LEF as the pin spans. Inside the block the straps feed the Metal1 rails through stacked vias, and Metal5 straps over the SRAMs cross their Metal4 supply pins. The block drew 35.80 mW on the FIR workload at the typical corner in the release run R10, at both levels, about 30 mA at 1.2 V. The figure is an estimate: the SRAMs' 9.01 mW of it comes from their Liberty models, and glitches are not counted.
 
 Static IR drop
 --------------
 
-The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.092% (1.11 mV) in the release run R7. It is an estimate, since the currents come from the power figure above.
+The specification allows a static drop of 3% on each rail. Drops at the two levels of the hierarchy add, so the 3% is the block's own share, counted from its TopMetal1 pins to its cells. The sign-off run feeds each net over every one of its strap pins and measured 0.094% (1.13 mV) in the release run R10, at both levels. It is an estimate, since the currents come from the power figure above.
 
 The chip adds the drop of its own grid from its supply pads to the straps. If the chip allows D% from pad to cell, its grid down to the block's pins may use D% less the 3%, whatever the block measured. The block's figure assumes every strap is fed, so the chip must connect all 31 straps of each net.
 
@@ -293,7 +303,7 @@ The scan groups use the 40 ns shift period. The views are written in the functio
 Port figures of the release views
 ---------------------------------
 
-Margins in ns that ``make views-check`` printed on the views of the release run R7 (commit 24ef667), the smaller of the two groups where a row names both domains:
+Margins in ns that ``make views-check`` printed on ECO 1's views of the release run R10 (commit 50693c1), the hand-off, the smaller of the two groups where a row names both domains. The base's views passed the same check:
 
 .. list-table::
    :header-rows: 1
@@ -304,30 +314,30 @@ Margins in ns that ``make views-check`` printed on the views of the release run 
      - Fast corner margin
    * - stream inputs
      - setup, hold
-     - 6.070, 0.336
-     - 8.848, 0.118
+     - 5.657, 0.407
+     - 8.727, 0.143
    * - stream outputs
      - clock to output, latest and earliest
-     - 10.043, 0.397
-     - 10.928, 0.124
+     - 10.029, 0.525
+     - 10.911, 0.170
    * - status outputs
      - clock to output, latest and earliest
-     - 1.943, 1.115
-     - 3.135, 0.406
+     - 2.090, 1.110
+     - 3.206, 0.400
    * - scan in, both domains
      - setup, hold
-     - 28.397, 0.515
-     - 28.985, 0.150
+     - 28.274, 0.562
+     - 28.912, 0.189
    * - scan out, both domains
      - clock to output, latest and earliest
-     - 25.636, 1.697
-     - 28.330, 0.587
+     - 26.046, 1.469
+     - 28.464, 0.543
    * - clock insertion
      - shortest and longest
-     - ``clk_core`` 1.342 to 2.058, ``clk_fab`` 1.305 to 1.509
-     - ``clk_core`` 0.616 to 0.909, ``clk_fab`` 0.627 to 0.744
+     - ``clk_core`` 1.341 to 2.022, ``clk_fab`` 1.315 to 1.505
+     - ``clk_core`` 0.619 to 0.904, ``clk_fab`` 0.645 to 0.739
 
-The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The smallest port hold margin is 0.118 ns, on ``in_data[29]`` at the fast corner. With every input behind its own fixed ``sg13g2_buf_4``, the stream inputs' setup margin fell from 6.449 to 6.070 ns at the slow corner and their hold margin rose from 0.102 to 0.118 ns at the fast one against release 1.2. The whole block met hold at the fast corner by +0.048 ns in run R7.
+The hold margin at the ports is the input hold row and the earliest clock to output row of each group. The smallest port hold margin is 0.143 ns, on ``in_data[13]`` at the fast corner. ``irq`` is one of the status outputs and is driven by the same register and output cell as in the base. The whole block met hold at the fast corner by +0.052 ns in run R10. Against release 1.3 (R7) the stream inputs' setup margin fell from 6.070 to 5.657 ns at the slow corner and their hold margin rose from 0.118 to 0.143 ns at the fast one.
 
 Fault runs
 ----------

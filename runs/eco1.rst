@@ -2,7 +2,7 @@
 Spare cells and ECO 1
 =====================================
 
-Release 1.4 adds spare cells to the base and makes ECO 1 on them in metal only (see the plan, section Spare cells and ECO 1). Four runs decided its shape. S1 built the first base with spares and took ECO 1 through sign-off as a trial. A what-if on release 1.3's database showed that ECO 1 would not fit there, which led to the base margin at the ``st_overflow`` D pin. S2 built the final base, whose cell sum and sign-off figures were committed, and R8 is the release run (``signoff.rst``).
+Release 1.4 adds spare cells to the base and makes ECO 1 on them in metal only (see the plan, section Spare cells and ECO 1). The runs below decided its shape. S1 built the first base with spares and took ECO 1 through sign-off as a trial. A what-if on release 1.3's database showed that ECO 1 would not fit there, which led to the base margin at the ``st_overflow`` D pin. S2 built a base with a larger margin, which the release run R8 rebuilt and which missed setup. A second ECO round and a smaller margin gave the final base, S5, whose cell sum was committed, and the release run R10 rebuilt it and signed off both levels (``signoff.rst``).
 
 Spares
 ======
@@ -15,6 +15,58 @@ S1 (commit 9d4908e) placed 56 clusters on the 150 um grid, 1,008 cells with thei
    ...
    spare cluster 55 at (2324.16, 684.18) um, 26 inputs tied
    spare cells: 56 clusters, 1008 cells, 24 grid points without a cluster
+
+The release run R10 (``signoff.rst``) placed the same 56 clusters. ``make spares`` (``flow/spares.tcl`` and ``flow/spares.py``) read R10's final database and drew ``kauai_dsp_spares.png``: the clusters in red, drawn 12 um larger on each side than their cells so that they show at this scale, the 3,651 registers in blue and the seven macros in grey.
+
+::
+
+   spares: 56 clusters, 1008 cells, 18 cells a cluster
+   spares: 3651 registers, the farthest 257.25 um (Manhattan) from cluster 25: u_sequencer.operation\[48\]$_DFF_P_
+   spares: registers by distance to the nearest cluster: up to 50 um 1260, up to 100 um 1839, up to 150 um 433, up to 200 um 81, over 200 um 38
+
+.. image:: kauai_dsp_spares.png
+   :width: 640
+   :alt: spare clusters of R10's base over its registers and macros
+
+A register's distance is the Manhattan distance from its centre to the nearest point of its nearest cluster's box, the least wire that a change at that register would add. The 38 registers over 200 um all lie between x = 548 and 639 um and y = 531 and 588 um, in the columns of slot registers under the north macros (the farthest is one of the sequencer's operation registers), where no cluster may stand.
+
+Against release 1.3 (R7), both from an empty build folder and both by sign-off's extraction unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7, release 1.3, no spares
+     - R10, release 1.4 base, spares
+   * - setup, slow corner
+     - +0.121 ns
+     - +0.305 ns
+   * - setup with the fill as grounded metal (``make fill-timing``, func)
+     - +0.073 ns
+     - +0.231 ns
+   * - hold, fast corner
+     - +0.048 ns
+     - +0.052 ns
+   * - placed cells (size check)
+     - 29,828
+     - 30,824, of which 1,008 spares (29,816 without them)
+   * - cell area
+     - 507,988 um2
+     - 515,328 um2
+   * - utilization, cells and macros over the core
+     - 62.5%
+     - 62.9%
+   * - wire length
+     - 2,329,699 um
+     - 2,319,610 um
+   * - power, FIR workload, typical corner
+     - 36.02 mW
+     - 35.80 mW
+   * - slot registers, worst distance from the slot
+     - 0.00 um
+     - 0.00 um
+
+Setup gained from the second ECO round, not from the spares (``Second ECO round`` below). The spares cost 1,008 cells and about 7,300 um2 of area. They take no routing resource, since every input sits on a short tie net and every output is open.
 
 Go or no-go on release 1.3
 ==========================
@@ -180,7 +232,114 @@ S5 then built the base from the floorplan on with a 0.25 ns margin (the flow tim
    ECO1 what-if, st_overflow path through spare_30_or2/B into irq: 0.238 ns estimated cost, 0.387 ns projected with fill (bar 0.05 ns)
    ECO1 GO: every projected slack is above the bar
 
-This is the current flow, and ``eco/base_cells.sha256`` holds S5's base (91,429 instances). On S5 only sign-off's ``slack`` (with the stale pending row as its only failure), fill timing in func mode and the go/no-go were run. ECO 1 was not made on it, and no whole run of the current flow was made.
+This is the current flow, and ``eco/base_cells.sha256`` holds S5's base (91,429 instances). On S5 sign-off's ``slack`` (with the stale pending row as its only failure), fill timing in func mode and the go/no-go were run first. ECO 1 was then made on S5's base by the flow's own targets (its edit took ``spare_30_or2``), with its GDS and views, and sign-off was run with ``--record`` on both levels, restricted by ``--only`` to the groups that make the figures (bench, size, placement, routing, power, slack, sdc, constrained, exceptions, record). Those rows are the committed ``runs/signoff.csv`` (commit 788d3d4) until a release run renews them.
+
+A whole sign-off of both levels on S5's build was then started, but a restart of the machine stopped it and took the build folder with it. By then ``size``, ``bench``, ``structure``, ``placement``, ``constrained``, ``clocks``, ``exceptions``, ``sdc``, ``power``, ``ir``, ``rtl``, ``lvs`` and ``routing`` had passed on both levels, and ``frozen`` (13 of 13) on ECO 1. DRC, ``slack``, the gate-level runs, equivalence, ``goals``, ``faults`` and ``record`` had not ended, and the own checks had not started. These figures were read off the run's console before the restart; its logs are lost.
+
+Release run R10
+===============
+
+R10 (``signoff.rst``) rebuilt S5's base from an empty build folder. The base matched S5's cell sum, the cone proof passed, and the go/no-go, on the base's final database before any edit, read:
+
+::
+
+   ECO1 registers: u_status.irq$_SDFF_PN0_ (D on _00488_), u_status.st_overflow$_SDFF_PN0_ (D on _00489_)
+   ECO1 GO clock gate: both registers are clocked by u_status.u_flag_gate.u_cell
+   ECO1 slack with fill: 1.191 ns at u_status.irq$_SDFF_PN0_/D
+   ECO1 slack with fill: 0.625 ns at u_status.st_overflow$_SDFF_PN0_/D
+   ECO1 spare: spare_30_or2, 107.8 um of Manhattan wire
+   ECO1 what-if, old irq path through spare_30_or2/A: 0.190 ns estimated cost, 1.001 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path through spare_30_or2/B into irq: 0.238 ns estimated cost, 0.387 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path: 0.078 ns estimated cost, 0.547 ns projected with fill (bar 0.05 ns)
+   ECO1 GO: every projected slack is above the bar
+
+The edit took ``spare_30_or2`` (``sg13g2_or2_1``): both its inputs left the tie net ``spare_30_tie_1_low``, its A pin for the old ``irq`` D net ``_00488_`` and its B pin for the ``st_overflow`` D net ``_00489_``, and its output drives the new net ``eco1_irq_next`` into the ``irq`` D pin. The scratch route held 30,274 nets as special wiring and ended with no violation:
+
+::
+
+   ECO1 routed _00488_: 26.6 um of wire on Metal1, Metal2, Metal3, Via1, Via2
+   ECO1 routed _00489_: 62.1 um of wire on Metal1, Metal2, Metal3, Via1, Via2
+   ECO1 routed eco1_irq_next: 42.6 um of wire on Metal1, Metal2, Metal3, Via1, Via2
+   ECO1 routed spare_30_tie_1_low: 17.1 um of wire on Metal1, Metal2, Metal3, Via1, Via2
+   ECO1 fill: 173379 shapes removed on Metal1 to Metal3
+   ECO1 fill: 173377 shapes put back on Metal1 to Metal3
+
+Sign-off's ``frozen`` and ``goals`` of ``kauai_dsp_eco1`` read, against the base's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R10
+   * - ports, pins, pin order, outline, clock tree, placement, base layers
+     - 0 changes each
+   * - Metal4, Via4, Metal5, TopVia1, TopMetal1, Via3
+     - 0 changes each
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0 (goals at most 0)
+   * - nets rerouted
+     - 5 (goal at most 5)
+   * - wire length
+     - 2,319,710 um against the base's 2,319,610 um
+
+The ``irq`` and ``st_overflow`` D pins before the edit (the base's final database) and after it (ECO 1's final database). Sign-off's figures come from the ``sta.tsv`` files of its ``func`` runs; the figures with fill come from a scratch session with the setup of ``scripts/fill_timing.tcl`` (fill grounded, func mode) on each database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, figure
+     - base
+     - ECO 1
+   * - ``irq`` D, setup at the slow corner, sign-off
+     - +1.280 ns, from ``u_bank_steer.served_slot[0]``
+     - +0.432 ns, from ``accumulator[3].exponent[1]`` through the spare's B pin
+   * - ``irq`` D, setup at the slow corner, with fill
+     - +1.191 ns
+     - +0.366 ns (projected +0.387 ns)
+   * - ``irq`` D, hold at the fast corner, sign-off
+     - +0.293 ns
+     - +0.355 ns
+   * - ``st_overflow`` D, setup at the slow corner, sign-off
+     - +0.685 ns
+     - +0.591 ns
+   * - ``st_overflow`` D, setup at the slow corner, with fill
+     - +0.625 ns
+     - +0.528 ns (projected +0.547 ns)
+   * - ``st_overflow`` D, hold at the fast corner, sign-off
+     - +0.293 ns
+     - +0.327 ns
+
+The projection was 0.021 ns optimistic on the new path, inside the 0.05 ns bar this time; on S1 and S2 it was 0.06 ns optimistic. The block's worst setup and hold paths lie elsewhere and did not move.
+
+The own checks after sign-off, by the targets that ``make signoff`` calls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO 1
+   * - floorplan, scan, slot and size targets
+     - pass, 30,824 cells (+2.7%), slots 0.00 um
+     - pass, 30,824 cells (+2.7%), slots 0.00 um
+   * - scan shift, four-state reset
+     - pass
+     - pass
+   * - views read back at both corners, antenna figures
+     - pass, 106 of 106 pins
+     - pass, 106 of 106 pins
+   * - fill timing, func
+     - pass, setup +0.231 ns, hold +0.059 ns
+     - pass, setup +0.231 ns, hold +0.059 ns
+   * - fill timing, shift
+     - pass, setup +5.462 ns, hold +0.059 ns
+     - pass, setup +5.462 ns, hold +0.059 ns
+   * - buffer chains
+     - pass, 0 delay-only chains
+     - pass, 0 delay-only chains
+   * - density
+     - pass, Activ 36.10%, Metal1 to Metal5 36.47% to 39.24%, TopMetal1 36.01%
+     - pass, the same figures to two decimals
 
 Checks seen to fail
 ===================
@@ -189,4 +348,5 @@ Checks seen to fail
 - The cone proof with the base netlist in place of the resynthesized one (``make eco1-cone-faults``): ``FAIL eco1 cone: the cones differ``.
 - The go/no-go on release 1.3's database (above) and on S4: ``ECO1 NO GO: the projected slack is under the bar``.
 - The patched bench on the unpatched RTL: the three new runs and ``arith`` fail with ``irq low with st_error 0 st_overflow 1``.
+- ``flow/spares.tcl`` (``make spares``) on a database without spares, R10's scan-stitched database, made before the spares are placed: ``FAIL spares: no spare cell in .../3_3_scan_stitch.odb``, exit 1.
 - The two faults of ``signoff/kauai_dsp_eco1.toml``, run by ``signoff run signoff/kauai_dsp_eco1.toml --only faults`` on run S1's ECO 1 build: ``eco1_spare_on_st_error`` (``tests/faults/eco1_wrong_net.tcl`` moves ``spare_30_or2/B`` from the ``st_overflow`` D net to the ``st_error`` D net) was ``caught by equiv:registers: 1 of 3651 registers' next states differ from the synthesised netlist: u_status.irq``, and ``eco1_irq_without_overflow`` (``tests/faults/eco1_drop_overflow.sh`` drops ``overflow_next`` from the ``irq`` line of the patched copy) was caught by the bench, ``BENCH FAIL arith: irq low with st_error 0 st_overflow 1``.

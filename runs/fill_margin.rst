@@ -126,3 +126,19 @@ From release 1.3 the block carries its own fill on Activ to TopMetal1 (``fill.rs
 The grounded fill took 71 ps of the margin that the ECO kept, and setup now holds to about 3% more wire capacitance above the filled block. TopMetal2 lies above TopMetal1 and couples to the block's signal wires through it only at some distance, so its share should be small, but it was not extracted. The grounded fill is itself a bound from above, so the floating fill in silicon leaves more.
 
 Run F5 ran ``make fill-margin`` on the final database of the release run R7, which rebuilt R6's design with the input cells' supply pins connected. Every line equals F4's.
+
+Run F6: release 1.4
+===================
+
+Run F6 ran ``scripts/fill_margin.tcl`` with the arguments of ``make fill-margin``, one session a factor, on ECO 1's final database of the release run R10, the hand-off (``FILL_DB`` and ``FILL_SPEF`` set to ``build/eco1/7_final.odb`` and ``build/eco1/7_final.spef``, since the make target reads the base's):
+
+::
+
+   FILL MARGIN factor 1.00: setup 0.231 ns (slow), hold 0.059 ns (fast)
+   FILL MARGIN factor 1.02: setup 0.163 ns (slow), hold 0.059 ns (fast)
+   FILL MARGIN factor 1.05: setup 0.038 ns (slow), hold 0.061 ns (fast)
+   FILL MARGIN factor 1.10: setup -0.201 ns (slow), hold 0.063 ns (fast)
+   FILL MARGIN factor 1.20: setup -0.693 ns (slow), hold 0.067 ns (fast)
+   FILL MARGIN factor 1.10 endpoints: 40 under 0.0 ns, 130 under 0.1 ns, 212 under 0.2 ns, 253 under 0.25 ns, 490 under 0.4 ns
+
+Setup now holds to about 5% more wire capacitance above the filled block, against about 3% on R7, since the second ECO round left 0.158 ns more slack with the fill counted. The base's database was not run; its fill timing equals ECO 1's at factor 1.00.

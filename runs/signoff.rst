@@ -466,3 +466,76 @@ Both sign-off runs then failed setup, on the base's accumulate loop, and ``recor
 Every other check passed at both levels: DRC with the kit's extra rules, LVS, routing, antennas, grid, IR drop, power, equivalence (ECO 1 against its resynthesized copy), the RTL proof, the gate-level runs (ECO 1's twelve bench runs among them), crossings, clocks and electrical. ``frozen`` of ECO 1 held ports, pins, pin order, outline, clock tree, placement, base layers and every shape on Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1, with no cell added, removed, moved or resized and five nets rerouted.
 
 Against R7, the placed cells went from 29,828 to 31,112 (30,104 without the 1,008 spares), cell area from 507,988 to 521,070 um2 (+2.6%), wire length from 2,329,699 to 2,413,024 um (+3.6%), power from 36.02 to 36.22 mW, and setup from +0.121 to -0.088 ns. Hold stayed at +0.058 ns. The trial S1, whose base differs from R8's only by the flow's margin at the ``st_overflow`` D pin (and the tie net names), read +0.027 ns by sign-off's extraction with ECO 1 on it. The path into ``st_overflow`` runs through the accumulate stage, so the repair that met the margin there worked on the same logic as the accumulator paths. The setup miss and both record rows stand in ``signoff/pending``. A second ECO round, committed after R8 as a53e590, reached -0.003 ns on S2's base (run S3), and with a 0.25 ns margin in place of 0.43 ns the base built from the floorplan on reached +0.305 ns (run S5, ``eco1.rst``). No whole run of that flow has been made.
+
+R9: release 1.4, stopped
+========================
+
+R9 cloned 788d3d4 beside the locked files, linked an empty build folder and started ``make signoff`` at 11:10 UTC. At about 11:40, in its detailed routing, a restart of the machine stopped it and took the build folder with it. It gave no result. The runs beside it, the whole sign-off of S5's build (``eco1.rst``), stopped with it.
+
+R10: release 1.4
+================
+
+R10 cloned 50693c1 beside the locked files, linked an empty build folder and ran ``make signoff`` once, from 12:02:22 to 14:24:20 UTC (2 h 22 min at 8 threads). The clone was not moved during the run. Beside its flow ran only ``.ci/run`` on a second clone of the same commit with an empty HOME, which passed in 4 min 46 s during R10's synthesis. Beside its sign-off ran the ``--release`` and ``--record`` runs below and scratch reports that read its build. The commit differs from 788d3d4 (R9, and the committed sums and records) only in ``make spares`` and the integration notes, none of them an input of a flow stage.
+
+The rebuilt base matched the cell sum written from S5, the cone proof passed, and ECO 1's go/no-go gave S5's figures:
+
+::
+
+   PASS base cells: the database matches eco/base_cells.sha256
+   PASS eco1 cone: the resynthesized irq D cone equals base irq D OR base st_overflow D
+   ECO1 GO clock gate: both registers are clocked by u_status.u_flag_gate.u_cell
+   ECO1 spare: spare_30_or2, 107.8 um of Manhattan wire
+   ECO1 what-if, st_overflow path through spare_30_or2/B into irq: 0.238 ns estimated cost, 0.387 ns projected with fill (bar 0.05 ns)
+   ECO1 GO: every projected slack is above the bar
+
+Both sign-off runs passed, and every own check after them passed at both levels:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2717 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_fir128_cycles_per_output=130 synth_cells=24556 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.1533e+05 wire_length_um=2.3196e+06 power_mw=35.801 period_ns=8.333 setup_slack_ns=0.30544 hold_slack_ns=0.051823 timed_endpoints=16962 exceptions=16 excepted_endpoints=378 max_delays_ns=8
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       13 of 13 items passed, 312 s
+   PASS  drc          3 of 3 items passed, 2797 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 43 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_fir128_cycles_per_output=130 synth_cells=24476 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.1533e+05 wire_length_um=2.3197e+06 power_mw=35.801 period_ns=8.333 setup_slack_ns=0.30544 hold_slack_ns=0.051823 timed_endpoints=16962 exceptions=16 excepted_endpoints=378 max_delays_ns=8
+   SIGNOFF PASS kauai_dsp_eco1: 32 passed; not applicable: rebuilt, levels
+   PASS size: 30824 cells, +2.7% against 30000
+   SCAN SHIFT PASS
+   XCHECK PASS
+   views check (slow): all passed
+   views check (fast): all passed
+   FILL TIMING func: setup 0.231 ns (slow) at u_datapath.u_multiplier.c_mantissa[26]$_SDFF_PP0_/D, hold 0.059 ns (fast) at u_prog_ram.u_macro/A_DIN[10]
+   FILL TIMING shift: setup 5.462 ns (slow) at u_output_fifo.read_data[12]$_DFF_P_/D, hold 0.059 ns (fast) at u_prog_ram.u_macro/A_DIN[10]
+   BUFFER CHAINS: 0 delay-only chains, 0 buffers
+   PASS density: every layer of the block within its bounds
+
+The lines of the own checks are ECO 1's. The base printed the same, apart from 300,465 grounded fill shapes in fill timing against ECO 1's 300,463. Every check of the command passed at both levels, with the kit's extra DRC rules: ``lock``, ``design``, ``bench`` (13 items for the base, 16 for ECO 1), ``coverage``, ``mutants``, ``gatesim`` (18 and 24 items), ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record``, and for ECO 1 also ``frozen`` and ``faults``. ``rebuilt`` and ``levels`` do not apply to a flat block, and the base freezes nothing and has no fault of its own. ECO 1's ``frozen`` figures are in ``eco1.rst``.
+
+``signoff run signoff/kauai_dsp.toml --release --out build/signoff/release`` ran on R10's build from 13:36:19 to 13:58:19, and the same for ``kauai_dsp_eco1`` with ``--out build/signoff/release_eco1`` from 13:48 to 14:08:43, both while ``make signoff`` was in its DRC:
+
+::
+
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kauai_dsp_eco1: 32 passed; not applicable: rebuilt, levels
+
+Their DRC left the kit's extra rules out (1,313 s and 1,160 s), as the command does for a release of over 10,000 cells; the ``make signoff`` runs above ran them and passed.
+
+Against R7 (release 1.3), setup at the slow corner went from +0.121 to +0.305 ns, hold at the fast corner from +0.048 to +0.052 ns, placed cells from 29,828 to 30,824 (29,816 without the 1,008 spares), cell area from 507,988 to 515,328 um2, wire length from 2,329,699 to 2,319,610 um, power from 36.02 to 35.80 mW and IR drop from 0.092% to 0.094%. With the fill as grounded metal setup went from +0.073 to +0.231 ns. The figures of the base and ECO 1 differ only in ECO 1's wire (+100 um) and power (+0.0003 mW); setup and hold stay on paths that ECO 1 does not touch.
+
+R10b and R10c: ``signoff run signoff/kauai_dsp.toml --record --out build/signoff/record_base`` and ``signoff run signoff/kauai_dsp_eco1.toml --record --out build/signoff/record_eco1`` ran on R10's build from two more clones of 50693c1, side by side from 14:13:51 to 15:02:00 and 15:03:15, so that the release clone's record stayed as committed:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2884 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kauai_dsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 2924 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kauai_dsp_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+Each clone's ``runs/signoff.csv`` came out byte for byte equal to the committed file, whose rows run S5 had written from the same base (commit 788d3d4, ``eco1.rst``): every flow stage repeats exactly at 8 threads, as the base cell sum had shown. The committed record is therefore also R10's, and ``record`` of ``make signoff`` compared R10 with it and passed 16 of 16 at both levels.

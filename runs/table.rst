@@ -277,14 +277,32 @@ area without fill, and utilization counts it with the macros over the core.
      - 
    * - S5
      - a53e590 with a 0.25 ns margin at ``st_overflow`` D (8.08 ns), from the floorplan on
-     - whole base flow with two ECO rounds, sign-off ``--only slack``, fill timing (func), ECO 1's go/no-go
+     - whole base flow with two ECO rounds, sign-off ``--only slack``, fill timing (func), ECO 1's go/no-go, ECO 1 with its GDS and views, ``--record --only`` of the figure groups at both levels; a whole sign-off of both levels, stopped by a restart of the machine before DRC, ``slack`` and the gate-level runs ended (every check that had ended passed)
      - +0.305 ns (sign-off), +0.231 ns with fill; ECO 1 GO (0.387 ns projected)
      - 0
      - +0.052 ns
      - 0
-     - not run
+     - not reached
+     - 30,824 placed cells, 515,328 um2, 62.9%
+   * - R9
+     - release 1.4 run: a clean clone of 788d3d4, an empty build folder, one ``make signoff``
+     - stopped in detailed routing by the restart of the machine, no result
      - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R10
+     - release 1.4 run: a clean clone of 50693c1, an empty build folder, one ``make signoff``, not moved during the run
+     - whole sign-off of both levels, SIGNOFF PASS at both, every own check passed; ``--release`` PASS at both; ``--record`` PASS at both from two more clones (R10b, R10c), the record unchanged
+     - +0.305 ns (sign-off), +0.231 ns with fill
+     - 0
+     - +0.052 ns
+     - 0
+     - 0
+     - 30,824 placed cells (29,816 without spares), 515,328 um2, 62.9%
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S5, R8), ``signoff.rst`` also R8.
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S5, R8, R10), ``signoff.rst`` also R8 to R10.

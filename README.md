@@ -6,44 +6,48 @@ kauai-dsp is a binary32 multiply-accumulate tile for IHP SG13G2, hardened as one
 
 ## Targets and results
 
-The design is **not signed off** at release 1.4. Release 1.4 adds spare cells to the base and makes ECO 1, which raises `irq` on saturation, in metal only on them. Its release run R8 built both levels from an empty build folder with one `make signoff` and ran sign-off on each. Every check passed at both levels except setup at the slow corner, which misses by 0.088 ns on 11 accumulator endpoints of the base, and the `record` rows. ECO 1 itself passed `frozen` with every upper layer held, its equivalence, its bench and DRC and LVS. After R8 the flow gained a second ECO round and a smaller margin for ECO 1 (0.25 ns in place of 0.43 ns). Built with both from the floorplan on (run S5), the base reads +0.305 ns by sign-off's extraction and +0.231 ns with the fill, and ECO 1's go/no-go projects +0.387 ns. No whole run of the current flow has been made, so only the `record` rows stand in `signoff/pending`, and release 1.4 is not signed off until such a run passes. Release 1.3 (commit 24ef667, run R7) stays the last release that was signed off. The figures below come from run R8 unless stated (`runs/signoff.rst`, `runs/eco1.rst`).
+Release 1.4 is **signed off** at both of its levels: the base with spare cells (`kauai_dsp`) and ECO 1 on it in metal only (`kauai_dsp_eco1`), which also raises `irq` on saturation. Its release run R10 built both from an empty build folder with one `make signoff` of commit 50693c1 and gave SIGNOFF PASS on each, and every own check passed on both. The hand-off is ECO 1's view set, `build/views/eco1/`: a chip that orders release 1.4's base layers takes ECO 1 as its Metal1 to Metal3 masks. The figures below are ECO 1's from run R10 unless stated (`runs/signoff.rst`, `runs/eco1.rst`), and the base's are the same except where a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner with OCV | **-0.088 ns** by sign-off's extraction at both levels, 11 accumulator endpoints; -0.157 ns with the fill as grounded metal. With the current flow +0.305 ns, and +0.231 ns with the fill (base only, `--only slack`) | R8, `make fill-timing`; S5 |
-| Hold | every corner | +0.058 ns at the fast corner (+0.063 ns with the fill) | R8 |
-| Clocks | skew at port registers, slew | port skew 0.154 ns, clock slew 57 ps, all 16 items pass | R8 |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | R8 |
+| Core clock, setup | 8.333 ns at the slow corner with OCV | +0.305 ns by sign-off's extraction at both levels; +0.231 ns with the fill as grounded metal | R10, `make fill-timing` |
+| Hold | every corner | +0.052 ns at the fast corner (+0.059 ns with the fill) | R10 |
+| Clocks | skew at port registers, slew | port skew 0.154 ns, clock slew 60 ps, all 16 items pass | R10 |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | R10 |
 | FIR throughput | at most 130 cycles an output | 130 cycles | bench run `workload` |
-| Size | about 30,000 cells as placed (27,000 to 33,000, `doc/plan.rst`) | 31,112 cells on the final database, +3.7%, of which 1,008 are spares (30,104 without them); 24,556 at synthesis | R8, `flow/check_floorplan.tcl` |
-| Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 63.2% utilization | R8 |
-| Macros | seven SRAMs | seven, 628,422 um2 | R8 |
-| Static IR drop | 3% a rail | 0.087% (1.04 mV), fed over the TopMetal1 pins; an estimate, since it rests on the power figure below | R8 |
-| Power | | 36.22 mW (12.18 mW clock, 9.01 mW SRAMs) on the FIR workload at the typical corner; an estimate, since the SRAMs' share rests on their Liberty models and glitches are left out | R8 |
-| DRC, LVS, antennas | clean | clean at both levels with the fill, with the kit's main and extra rules; the SRAMs enter as black boxes, by their abstracts | R8 |
-| Spare cells | the plan's clusters on a 150 um grid | 56 clusters, 1,008 cells, fixed, tied low | R8 |
-| ECO 1 in metal only | frozen base, upper layers held | no cell added, removed, moved or resized; 5 nets rerouted (bound 5); Metal4 to TopMetal1 and their vias unchanged | R8, `frozen` of `kauai_dsp_eco1` |
-| ECO 1 function | `irq` also on `st_overflow` | equivalent to the resynthesized patched RTL; 12 bench runs pass on RTL and both netlists | R8 |
-| Density | the kit's bounds on every layer that the block owns | Activ 36.17%, Metal1 to Metal5 36.48% to 38.58%, TopMetal1 36.01% at both levels; TopMetal2 left empty for the chip | R8, `make density-report` |
-| Buffer chains | none that only adds delay | 0 chains of three or more buffers at both levels | R8, `make buffer-chains` |
-| Antenna figures | on every signal pin of the LEF | 106 of 106 signal pins, read back, at both levels | R8, `make views-check` |
-| Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist at both levels | R8, `make check-netlist` |
-| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R8, `flow/check_floorplan.tcl` |
-| Verification | bench, coverage, mutants, gate-level runs | base 9 runs and ECO 1 12 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants, 18 of 18 (base) and 24 of 24 (ECO 1) gate-level items | R8 |
-| Margin for the chip's TopMetal2 | none given | release 1.3: setup holds with 2% more wire capacitance above the block's fill (+0.023 ns) and fails at 5% (-0.050 ns); not run on R8 | F4 on R6, F5 on R7, `make fill-margin` |
+| Size | about 30,000 cells as placed (27,000 to 33,000, `doc/plan.rst`) | 30,824 cells on the final database, +2.7%, of which 1,008 are spares (29,816 without them); 24,556 at synthesis (24,476 for ECO 1's resynthesized copy) | R10, `flow/check_floorplan.tcl` |
+| Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 62.9% utilization | R10 |
+| Macros | seven SRAMs | seven, 628,422 um2 | R10 |
+| Static IR drop | 3% a rail | 0.094% (1.13 mV), fed over the TopMetal1 pins; an estimate, since it rests on the power figure below | R10 |
+| Power | | 35.80 mW (12.12 mW clock, 9.01 mW SRAMs) on the FIR workload at the typical corner; an estimate, since the SRAMs' share rests on their Liberty models and glitches are left out | R10 |
+| DRC, LVS, antennas | clean | clean at both levels with the fill, with the kit's main and extra rules; the SRAMs enter as black boxes, by their abstracts | R10 |
+| Spare cells | the plan's clusters on a 150 um grid | 56 clusters, 1,008 cells, fixed, tied low; every register within 257 um (Manhattan) of a cluster | R10, `make spares` |
+| ECO 1 in metal only | frozen base, upper layers held | no cell added, removed, moved or resized; 5 nets rerouted (bound 5); Metal4 to TopMetal1 and their vias unchanged | R10, `frozen` of `kauai_dsp_eco1` |
+| ECO 1 function | `irq` also on `st_overflow` | equivalent to the resynthesized patched RTL; 12 bench runs pass on RTL and on both netlists | R10 |
+| Density | the kit's bounds on every layer that the block owns | Activ 36.10%, Metal1 to Metal5 36.47% to 39.24%, TopMetal1 36.01% at both levels; TopMetal2 left empty for the chip | R10, `make density-report` |
+| Buffer chains | none that only adds delay | 0 chains of three or more buffers at both levels | R10, `make buffer-chains` |
+| Antenna figures | on every signal pin of the LEF | 106 of 106 signal pins, read back, at both levels | R10, `make views-check` |
+| Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist at both levels | R10, `make check-netlist` |
+| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R10, `flow/check_floorplan.tcl` |
+| Verification | bench, coverage, mutants, gate-level runs | base 9 runs and ECO 1 12 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants, 18 of 18 (base) and 24 of 24 (ECO 1) gate-level items | R10 |
+| Margin for the chip's TopMetal2 | none given | setup holds with 5% more wire capacitance above the block's fill (+0.038 ns) and fails at 10% (-0.201 ns); hold +0.059 ns or better | F6 on R10's ECO 1 database, `scripts/fill_margin.tcl` (`runs/fill_margin.rst`) |
 
 Release 1.0 missed the size target with 33,497 cells (+11.7%). 4,525 of them were tie cells, one for every tied pin, because every flip-flop of the kit has a reset pin. The flow now shares one tie cell among at most eight nearby pins (`runs/tie_cells.rst`). No logic was added or removed to reach a size.
 
 ## Release 1.4
 
-Release 1.4 is meant to be the base that the chip orders, with spare cells in it, and ECO 1 on that base in metal only (see the plan, section Spare cells and ECO 1, and the review rows DR9 to DR12). One `make signoff` builds the base (level `kauai_dsp`), checks it against the committed cell sum `eco/base_cells.sha256`, proves the resynthesized `irq` cone, makes ECO 1 on a copy of the base's final database (level `kauai_dsp_eco1`) and signs off both levels side by side.
+Release 1.4 is the base that the chip orders, with spare cells in it, and ECO 1 on that base in metal only (see the plan, section Spare cells and ECO 1, and the review rows DR9 to DR13). One `make signoff` builds the base (level `kauai_dsp`), checks it against the committed cell sum `eco/base_cells.sha256`, proves the resynthesized `irq` cone, makes ECO 1 on a copy of the base's final database (level `kauai_dsp_eco1`) and signs off both levels side by side.
 
-- Spares: 56 clusters on a 150 um grid, 1,008 cells with their tie cells, fixed and don't-touch. The base has 31,112 placed cells with them and 30,104 without them (R8).
-- ECO 1: one spare `sg13g2_or2_1`, four nets routed again on Metal1 to Metal3 in a scratch session with every other net held, fill on Metal1 to Metal3 redone. Sign-off's `frozen` held ports, pins, outline, clock tree, placement, base layers and every shape on Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1, with no cell added, removed, moved or resized and five nets rerouted (R8).
-- The go/no-go before the edit: both registers are clocked by `u_status.u_flag_gate.u_cell`, and the new path into `irq` through the spare was projected at +0.318 ns with fill, the `st_overflow` path at +0.578 ns (S2, the same base as R8). After the route, with fill, they kept +0.26 and +0.55 ns.
-- Release run R8 cloned 6eb6569 and ran from 06:06 to 08:59 UTC on 2026-12-21 with an empty build folder. It took three commits by `git pull` while it ran, none of which changes a base stage's input: the base cell sum from run S2 and the bound on rerouted nets before its base check, and the corrected what-if before ECO 1 (`runs/signoff.rst`). Its rebuilt base matched the sum written from S2.
-- `signoff run` gave **SIGNOFF FAIL** at both levels: `kauai_dsp` 28 passed, `kauai_dsp_eco1` 29 passed, each failing `slack` (-0.088 ns) and `record`. The own checks, run afterwards on R8's build by the same make targets because `make signoff` stops at a failed run, are listed in `runs/eco1.rst`.
-- The setup miss: the flow's margin for ECO 1 at the `st_overflow` D pin (7.9 ns in the flow, since on release 1.3 ECO 1 would not have fit) pushed the repair into the accumulate stage that the overflow path shares. A second ECO round reached -0.003 ns on one endpoint on the same base (S3). Without the margin it reached +0.183 ns but left ECO 1 a projected +0.020 ns, a NO GO (S4). With a 0.25 ns margin and two rounds, built from the floorplan on (S5), the base reads +0.305 ns at sign-off and +0.231 ns with the fill, and ECO 1 projects +0.387 ns. That is the current flow, and `eco/base_cells.sha256` is S5's base (91,429 instances). A release run of it is the next work.
+Its run, R10 in `runs/table.rst`, cloned commit 50693c1 into a new folder beside the locked files, linked an empty build folder and ran `make signoff` once, from 12:02 to 14:24 UTC on 2026-12-21 (2 h 22 min at 8 threads). The clone was not moved during the run.
+
+- `make signoff`: **SIGNOFF PASS** on `kauai_dsp` (30 passed; frozen, rebuilt, levels and faults not applicable) and on `kauai_dsp_eco1` (32 passed, `frozen`, `goals` and `faults` among them; rebuilt and levels not applicable), each with `record` 16 of 16.
+- Own checks on both final databases: floorplan, scan, slot and size targets, scan shift through all eight chains, the four-state reset check, the read-back of the views at both corners with the antenna figures, timing with the fill in both modes, buffer chains and density pass.
+- `signoff run --release` on each level, beside it on the same build: **SIGNOFF PASS** at both. Their DRC left the kit's extra rules out, as the command does for a release of over 10,000 cells; the `make signoff` runs above ran them and passed.
+- `signoff run --record` on each level, beside it on the same build from two more clones of 50693c1 (runs R10b and R10c), so that the release clone's record stayed as committed: **SIGNOFF PASS** at both (29 and 31 passed, `record` not applicable while writing). Each wrote its 14 figures to `runs/signoff.csv`, and both files came out byte for byte equal to the committed one, which run S5, the same base, had written. The committed record is therefore R10's.
+- Spares: 56 clusters on a 150 um grid, 1,008 cells with their tie cells, fixed and don't-touch (`runs/kauai_dsp_spares.png`). The base has 30,824 placed cells with them and 29,816 without them.
+- ECO 1: the go/no-go on the base's final database found both registers clocked by `u_status.u_flag_gate.u_cell` and projected the new path into `irq` at +0.387 ns with fill. The edit took `spare_30_or2` (`sg13g2_or2_1`) and routed four nets again on Metal1 to Metal3 in a scratch session with 30,274 other nets held. After the route, with fill, the `irq` D pin kept +0.366 ns and the `st_overflow` D pin +0.528 ns. Sign-off's `frozen` held ports, pins, outline, clock tree, placement, base layers and every shape on Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1, with no cell added, removed, moved or resized and five nets rerouted.
+- Before R10, the release run R8 (commit 6eb6569) missed setup by 0.088 ns on the base's accumulate loop, where the flow's 0.43 ns margin for ECO 1 at the `st_overflow` D pin had pushed the repair. The flow then gained a second ECO round and a margin of 0.25 ns, and its base (S5) is the one that R10 rebuilt. R9 (commit 788d3d4) was stopped in its detailed routing by a restart of the machine and gave no result.
+- Open items: none in `signoff/pending`. The limits of what was checked are listed under Status.
 
 ## Release 1.3
 
@@ -65,19 +69,16 @@ The RTL is frozen at commit b523b8b (`rtl/` has not changed since). At that comm
 
 Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, fill, the ECO stage and GDS, the hand-off views with their read-back, the netlist checks of scan shift and four-state reset, and the size target. Setup closed through two changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`). The size closed by sharing tie cells (`runs/tie_cells.rst`). Release 1.3 added the block's own fill, timed with it (`runs/fill.rst`), cut delay-only buffer chains at their cause in the setup repair (`runs/buffer_chains.rst`), and fixed one cell at each input with its antenna figures in the LEF (`runs/antenna_lef.rst`). Release 1.4 added spare cells and ECO 1 in metal only (`runs/eco1.rst`).
 
-Open at release 1.4, in `signoff/pending`:
-
-- R8 missed setup by 0.088 ns on 11 accumulator endpoints at both levels, and by 0.157 ns with the fill (`make fill-timing`). The current flow (0.25 ns margin, two ECO rounds) was built once, as S5, and checked by sign-off's `slack` (+0.305 ns), by `make fill-timing` in func mode (+0.231 ns) and by ECO 1's go/no-go (+0.387 ns projected). Its other checks, ECO 1 on it and a whole sign-off run of both levels were not run.
-- `record` of both levels: release 1.3's row no longer matches (cell area +2.6%, wire length +3.6%, setup), and ECO 1 has no row. Rows are written from a run that passes.
+Open at release 1.4: nothing in `signoff/pending`. Release run R10 passed sign-off and every own check at both levels.
 
 Limits of what was checked, as the sign-off command and our scripts report them:
 
 - Sign-off's extraction passes over fill shapes, so its setup and hold leave the block's fill out. `make fill-timing` times the filled database with the fill as grounded metal, a bound from above, in both modes, and the flow's ECO repairs against that extraction (`runs/fill.rst`). Floating fill was not extracted.
 - Sign-off's own density option stays off, since it holds TopMetal2, which the chip owns, to its 25% minimum (`rule/TM2.c`); `make density-report` judges the block's layers instead. Activ filler fits only the ring outside the rows, and Activ clears its minimum by about one point.
-- Setup holds to about 2% more wire capacitance above the block's fill, judged by a uniform factor (`runs/fill_margin.rst`). TopMetal2 routing and fill over the block are the chip's and were not extracted.
+- Setup holds to about 5% more wire capacitance above the block's fill, judged by a uniform factor on ECO 1's database (`runs/fill_margin.rst`, F6). TopMetal2 routing and fill over the block are the chip's and were not extracted.
 - The LEF gives gate and diffusion areas on each pin's layer but no `ANTENNAPARTIALMETALAREA`, and whether a pin's route climbs above the pin's layer was not checked (`runs/antenna_lef.rst`).
-- ECO 1's go/no-go projects the new path's slack from placement estimates. After the route it was 0.06 ns worse than projected on S1 and S2, more than the 0.05 ns bar covers, so the bar alone does not guarantee that ECO 1 meets timing. Sign-off and `make fill-timing` on ECO 1's database judge the result.
-- `nets_rerouted` read 5 where our own count of changed nets in the DEF is 4; the DEFs also differ in 14 fill shapes on Metal1 to Metal3. How the command counts rerouted nets was not examined, and the bound was set to 5 from that run.
+- ECO 1's go/no-go projects the new path's slack from placement estimates. After the route it was 0.06 ns worse than projected on S1 and S2, more than the 0.05 ns bar covers, and 0.021 ns worse on R10, so the bar alone does not guarantee that a later ECO meets timing. Sign-off and `make fill-timing` on the ECO's database judge the result.
+- `nets_rerouted` reads 5 where ECO 1 routes 4 nets. On S1 the DEFs also differed in 14 fill shapes on Metal1 to Metal3, and on R10 the fill put back was 2 shapes fewer than was taken out. How the command counts rerouted nets was not examined, and the bound of 5 was set from S1's run.
 - The base cell sum is checked only when ECO 1 is built; the base's own sign-off does not read it.
 - The SRAMs are black boxes to DRC and LVS.
 - The RTL proof rests on 20,000 random cycles for 2 of 12,235 compare points. Equivalence and the RTL proof compare with `scan_en` and `scan_mode` low only.
@@ -131,4 +132,5 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make fill-margin` | setup and hold of the final database with 0 to 20% more wire capacitance on top of the block's fill, for what the chip adds above it |
 | `make port-cells` | the cells behind the signal ports of the final database |
 | `make picture-routed` | the routed layout picture from the hand-off GDS |
+| `make spares` | the spare clusters of the base's final database, each register's distance to the nearest one, and the picture `runs/kauai_dsp_spares.png` |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the model |
