@@ -47,6 +47,7 @@ Its run, R10 in `runs/table.rst`, cloned commit 50693c1 into a new folder beside
 - Spares: 56 clusters on a 150 um grid, 1,008 cells with their tie cells, fixed and don't-touch (`runs/kauai_dsp_spares.png`). The base has 30,824 placed cells with them and 29,816 without them.
 - ECO 1: the go/no-go on the base's final database found both registers clocked by `u_status.u_flag_gate.u_cell` and projected the new path into `irq` at +0.387 ns with fill. The edit took `spare_30_or2` (`sg13g2_or2_1`) and routed four nets again on Metal1 to Metal3 in a scratch session with 30,274 other nets held. After the route, with fill, the `irq` D pin kept +0.366 ns and the `st_overflow` D pin +0.528 ns. Sign-off's `frozen` held ports, pins, outline, clock tree, placement, base layers and every shape on Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1, with no cell added, removed, moved or resized and five nets rerouted.
 - Before R10, the release run R8 (commit 6eb6569) missed setup by 0.088 ns on the base's accumulate loop, where the flow's 0.43 ns margin for ECO 1 at the `st_overflow` D pin had pushed the repair. The flow then gained a second ECO round and a margin of 0.25 ns, and its base (S5) is the one that R10 rebuilt. R9 (commit 788d3d4) was stopped in its detailed routing by a restart of the machine and gave no result.
+- CI: `.ci/run` with an empty HOME passed on a clean clone of 50693c1 in 4 min 46 s, beside R10's synthesis, and on a clean clone of eb2fac7, the commit of these records, in 6 min 40 s.
 - Open items: none in `signoff/pending`. The limits of what was checked are listed under Status.
 
 ## Release 1.3
