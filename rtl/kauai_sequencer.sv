@@ -129,7 +129,34 @@ module kauai_sequencer (
   assign incremented = fetch_address + {8'd0, ~refetch};
   assign next_address = decode_jump ? target : (loop_back ? loop_start_effective : incremented);
 
-  assign program_enable = advance | load_program_valid;
+  // FETCH HOLD
+  // A loop of one operation that already stands in the operation register would read the same
+  // word at every loop-back. The flag is set one fetch ahead, from registers only, and keeps the
+  // program memory and the operation register idle while it stands. The word is taken as current
+  // only after a read since the last program load, since a halt can be left by resume as well as
+  // by start.
+  logic fetch_hold;
+  logic program_current;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_program_valid) begin
+      program_current <= 1'b0;
+    end else if (program_enable) begin
+      program_current <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running || pause || start_request || load_program_valid) begin
+      fetch_hold <= 1'b0;
+    end else if (advance) begin
+      fetch_hold <= loop_back & ~decode_loop & decode_valid & program_current
+                  & (decode_address == fetch_address) & (loop_start == fetch_address)
+                  & (loop_count != 16'd1);
+    end
+  end
+
+  assign program_enable = (advance & ~fetch_hold) | load_program_valid;
   assign program_write = load_program_valid;
   assign program_address = load_program_valid ? load_program_address : next_address;
   assign program_write_data = load_program_data;
@@ -169,7 +196,7 @@ module kauai_sequencer (
 
   kauai_clock_gate u_operation_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance & ~fetch_hold),
     .scan_en   (scan_en),
     .gated_clk (operation_clk)
   );
