@@ -95,6 +95,20 @@ One operation issues per cycle. A bank-conflict stall or a stream store that mee
 
 Issue to accumulator update is six cycles, inside the requirement of seven. A jump is decoded in D and steers the fetch in the same cycle, so it has one delay slot. A wait for a sample or a pause holds F, I and D and sends bubbles into A, so the operations already issued complete.
 
+Fetch hold
+----------
+
+In a loop whose body is one operation, F reads the same program address at every loop-back and I captures the same word. Release 1.5 saves those reads. A register flag, ``fetch_hold``, is set at a fetch that meets every condition below, and keeps the program SRAM disabled and the operation register's clock gate closed at the next fetch:
+
+- the fetch loops back, the loop start and the loop end both equal the fetch address, and the operation in D is not a loop operation;
+- D holds a valid operation whose address is the fetch address, so the operation register already holds the word that the SRAM would return;
+- the program SRAM has been read since the last program load (flag ``program_current``);
+- the loop count is not one, so another loop-back follows.
+
+The flag and ``program_current`` are registers, so the SRAM enable and the gate enable each gain one gate. A stall or a wait for a sample leaves the flag as it is, because F, I and D stand still. A pause, a halt, a start, a program load and a core reset clear it, and the next fetch reads the SRAM as before. The flag is clear at the last loop-back, so the exit fetch reads the SRAM.
+
+A body issued N times has N-1 loop-back fetches. The first two read the SRAM (the one with the loop operation in D and the one with the body's first issue in D), and the rest are held, so the hold saves N-3 reads for N of four or more and none below. After a pause the first loop-back fetch reads again and the hold resumes at the next. A body of two or more operations is never held. Operations issue exactly as before, cycle for cycle, so no port, latency or result changes.
+
 Stalls and read data
 --------------------
 

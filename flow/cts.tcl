@@ -52,12 +52,10 @@ puts "input cells: $input_cells fixed, farthest [ord::dbu_to_microns $farthest] 
 # below it, and its enable loses that much. Every gate therefore drives one
 # level only: its registers are split into groups of nearby registers, each
 # group gets its own copy of the gate, and each copy drives one leaf buffer
-# for every eight registers. The operation register, for one, spans 1.4 mm of
-# the channel. The tree builder then balances the gates and the SRAMs as the
-# leaves of one tree, so an SRAM is clocked ahead of its capture registers by
-# a gate and a buffer.
+# for every eight registers or fewer. The tree builder then balances the
+# gates and the SRAMs as the leaves of one tree, so an SRAM is clocked ahead
+# of its capture registers by a gate and a buffer.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -80,6 +78,12 @@ proc split_sinks {sinks size span} {
         [split_sinks [lrange $sorted $half end] $size $span]
 }
 
+proc half_perimeter {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 proc place_at {inst sinks} {
     set x 0
     set y 0
@@ -99,9 +103,71 @@ proc move_sinks {sinks net} {
     }
 }
 
+# ENABLE SLACK
+# Setup slack at each gate's enable on the placed design, with ideal clocks.
+# Banks with a late enable, among them every bank that the stall holds, keep
+# groups of 16 registers within 150 um. Banks whose enable has 3 ns or more
+# take groups of up to 32 within the same span, whose copy drives up to four
+# leaf buffers, so they need fewer copies. Spans of 225 and 300 um put up to
+# 0.3 ns more latency under the FIFO storage and widened the spread of
+# register clock arrivals, so the span stays. Banks with
+# registers on port paths keep their groups, since the port budgets count
+# from the mean clock arrival. The status flag bank (irq, st_overflow,
+# st_error and the signal flag) stays one group under one gate instance,
+# since ECO 1 needs irq and st_overflow on one gate.
+estimate_parasitics -placement
+set enable_slack [dict create]
+foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+    dict set enable_slack [[sta::sta_to_db_inst $cell] getName] [get_property $pin slack_max]
+}
+set early_enable 3.0
 set gate_span [ord::microns_to_dbu 150.0]
+set leaf_span [ord::microns_to_dbu 150.0]
+set port_registers [dict create]
+set port_inputs [get_ports {in_valid in_tag[*] in_data[*] out_ready}]
+set port_outputs [get_ports {in_ready out_valid out_data[*] st_* irq}]
+foreach cell [concat [get_fanout -flat -endpoints_only -only_cells -from $port_inputs] \
+        [get_fanin -flat -startpoints_only -only_cells -to $port_outputs]] {
+    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+puts "port registers: [dict size $port_registers]"
+
+# Groups whose leaves a single copy can drive within the fanout limit of 8.
+proc branch_groups {sinks size span} {
+    set groups {}
+    foreach group [split_sinks $sinks $size $span] {
+        if {[llength [split_sinks $group 8 $::leaf_span]] > 8} {
+            lappend groups {*}[branch_groups $group [expr {[llength $group] / 2}] $span]
+        } else {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+# LEAF BUFFER SIZE
+# Each leaf buffer is sized to its load: register clock pins (2.94 fF at the
+# typical corner) and 0.2 fF for each micron of half perimeter. A full leaf of
+# eight registers within 40 um loads an sg13g2_buf_8 with about 32 fF, and an
+# sg13g2_buf_2 (up to 10 fF) or sg13g2_buf_4 (up to 24 fF) takes at most 1.5
+# times that load for each unit of drive, so no leaf slew exceeds that of the
+# widest full leaves.
+proc leaf_master {sinks} {
+    set load [expr {2.94 * [llength $sinks] + 0.2 * [ord::dbu_to_microns [half_perimeter $sinks]]}]
+    if {$load <= 10.0} {
+        set name sg13g2_buf_2
+    } elseif {$load <= 24.0} {
+        set name sg13g2_buf_4
+    } else {
+        set name sg13g2_buf_8
+    }
+    [ord::get_db] findMaster $name
+}
+
 set copies 0
-set leaves 0
+set leaf_sizes [dict create sg13g2_buf_2 0 sg13g2_buf_4 0 sg13g2_buf_8 0]
+set wide_banks 0
 foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} continue
     set gated [[$gate findITerm GCLK] getNet]
@@ -109,8 +175,25 @@ foreach gate [$block getInsts] {
         if {[$iterm isOutputSignal]} continue
         list $iterm {*}[centre [$iterm getInst]]
     }]
+    set flags [llength [lsearch -all -regexp [lmap sink $sinks {[[lindex $sink 0] getInst] getName}] {^u_status\.(irq|st_overflow)\$}]]
+    set slack [dict get $enable_slack [$gate getName]]
+    if {$flags} {
+        if {$flags != 2 || [llength [split_sinks $sinks 8 $leaf_span]] > 8} {
+            error "status flag bank under [$gate getName] cannot stay one group"
+        }
+        set groups [list $sinks]
+    } elseif {$slack >= $early_enable && ![llength [lmap sink $sinks {
+            if {![dict exists $port_registers [[[lindex $sink 0] getInst] getName]]} continue
+            list 1
+        }]]} {
+        set groups [branch_groups $sinks 32 $gate_span]
+        incr wide_banks
+    } else {
+        set groups [branch_groups $sinks 16 $gate_span]
+    }
+    puts [format "gate %s: enable slack %.2f ns, %d registers, %d groups" [$gate getName] $slack [llength $sinks] [llength $groups]]
     set index 0
-    foreach group [split_sinks $sinks 16 $gate_span] {
+    foreach group $groups {
         if {$index == 0} {
             set copy $gate
             set net $gated
@@ -125,20 +208,21 @@ foreach gate [$block getInsts] {
         }
         place_at $copy $group
         set part 0
-        foreach leaf [split_sinks $group 8 $gate_span] {
-            set buffer [odb::dbInst_create $block $leaf_master "[$net getName]_leaf_buffer_$part"]
+        foreach leaf [split_sinks $group 8 $leaf_span] {
+            set master [leaf_master $leaf]
+            set buffer [odb::dbInst_create $block $master "[$net getName]_leaf_buffer_$part"]
             set leaf_net [odb::dbNet_create $block "[$net getName]_leaf_$part"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $leaf_net
             move_sinks $leaf $leaf_net
             place_at $buffer $leaf
+            dict incr leaf_sizes [$master getName]
             incr part
-            incr leaves
         }
         incr index
     }
 }
-puts "gated branches: $copies gate copies, $leaves leaf buffers"
+puts "gated branches: $wide_banks banks with early enables, $copies gate copies, leaf buffers $leaf_sizes"
 global_connect
 detailed_placement
 
@@ -230,6 +314,10 @@ foreach sram [$block getInsts] {
 }
 
 # REPORTS
+set enable_slacks [lmap cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    get_property [get_pins -of_objects $cell -filter "lib_pin_name == GATE"] slack_max
+}]
+puts [format "worst gate enable slack: %.3f ns" [tcl::mathfunc::min {*}$enable_slacks]]
 report_clock_skew
 report_clock_latency
 report_tns

@@ -59,6 +59,27 @@ repair_timing -setup -setup_margin 0.3 -verbose
 source flow/buffer_chains.tcl
 shorten_buffer_chains [ord::get_db_block]
 repair_timing -setup -setup_margin 0.3 -skip_buffering -verbose
+
+# POWER RECOVERY
+# Cells sized up by the repairs above, on paths that now hold more slack than
+# the 0.3 ns margin, are sized back down here, before detailed routing, so
+# that the tree, the port figures, fill and every slack are judged after it.
+# The cells of the st_overflow and irq D cones are kept out, so that the
+# room left for ECO 1 is not spent.
+set eco1_cone {}
+foreach cell [get_fanin -flat -only_cells -to [get_pins -quiet {u_status.st_overflow$*/D u_status.irq$*/D}]] {
+    if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        lappend eco1_cone $cell
+    }
+}
+if {[llength $eco1_cone] < 10} {
+    error "the st_overflow and irq D cones hold [llength $eco1_cone] cells"
+}
+puts "power recovery: [llength $eco1_cone] cells of the st_overflow and irq D cones kept out"
+set_dont_touch $eco1_cone
+repair_timing -recover_power 100 -setup_margin 0.3 -verbose
+unset_dont_touch $eco1_cone
+
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
