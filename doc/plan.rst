@@ -212,6 +212,7 @@ Spare cells
 -----------
 
 - Clusters of spares are placed after global placement and before any repair, on a 150 um grid over the core. The cluster goes to the nearest place within 30 um of a grid point where both of its rows are free of macros, halos, slot registers and blockages, and a grid point with no such place gets no cluster. With a 150 um pitch no point of the rows is more than 150 um of Manhattan wire from a grid point, and about 225 um where the nearest grid point falls under a macro.
+- The grid leaves the slot columns under the north macros far from any cluster. After the grid pass, the register farthest from every cluster gets a cluster of its own at the nearest free place within 190 um, at a column end or in a gap between slot registers, and this is repeated until every register is within 190 um or has no free place in reach. The 10 um under the 200 um target is left for the moves of resizing and legalization. ``make spares`` fails when any register of the final database is over 200 um from every cluster, and ``make spares-placed`` gives the same report on the placed database.
 - A cluster holds two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_2``, and one unconnected ``sg13g2_antennanp``, so that a new net that breaks an antenna rule can take a diode in metal. Its 26 inputs are tied low through four ``sg13g2_tielo`` cells of its own, at most seven pins each, and every output is open. A cluster is two rows high and 21.1 um wide.
 - Spares are named ``spare_<cluster>_<cell>``. They are fixed and don't-touch, so no repair, resizing or tree building uses them. Their supply pins are joined before they become don't-touch, because ``global_connect`` passes over don't-touch cells.
 - There are no spare flip-flops. A flip-flop added in metal would need a clock from the frozen tree and a place on a scan chain, and neither can be given in metal alone.

@@ -21,7 +21,7 @@ VIEWS := build/views
 FINAL ?= $(BUILD)
 CHECKS_OUT ?= build
 
-.PHONY: cts route final eco gds views signoff signoff-base check-size-faults picture-routed spares density-report fill-margin port-cells \
+.PHONY: cts route final eco gds views signoff signoff-base check-size-faults picture-routed spares spares-placed density-report fill-margin port-cells \
 	buffer-chains fill-timing fill-timing-faults
 
 # CLOCK TREE
@@ -166,12 +166,21 @@ picture-routed: gds
 
 # SPARES
 # The spare clusters of the base's final database, the distance from each
-# register to the nearest one, and their picture in runs/.
+# register to the nearest one, and their picture in runs/. It fails when any
+# register is over 200 um from every cluster.
 spares: eco
 	SPARES_DB=$(BUILD)/7_final.odb SPARES_DIR=$(BUILD) $(OPENROAD) flow/spares.tcl > $(LOGS)/spares.log 2>&1 \
 		|| { tail -n 5 $(LOGS)/spares.log; exit 1; }
 	@grep -E '^(spares|FAIL)' $(LOGS)/spares.log
 	klayout -b -r flow/spares.py -rd boxes_file=$(BUILD)/spares.txt -rd png_file=runs/kauai_dsp_spares.png
+
+# The same report on the placed database, before the clock tree, with no
+# picture.
+spares-placed: place
+	@mkdir -p $(BUILD)/spares_placed
+	SPARES_DB=$(BUILD)/3_7_place.odb SPARES_DIR=$(BUILD)/spares_placed $(OPENROAD) flow/spares.tcl \
+		> $(LOGS)/spares_placed.log 2>&1 || { tail -n 5 $(LOGS)/spares_placed.log; exit 1; }
+	@grep -E '^(spares|FAIL)' $(LOGS)/spares_placed.log
 
 # BUFFER CHAINS
 # Fails on any chain of three or more buffers in series that only adds delay

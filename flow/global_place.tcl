@@ -164,11 +164,63 @@ proc spare_fits {x y} {
     return 1
 }
 
+proc spare_cluster {x y} {
+    set block $::block
+    set row_height $::row_height
+    set cluster [format %02d $::clusters]
+    set pin_count 0
+    foreach row_cells $::spare_rows row_y [list $y [expr {$y + $row_height}]] {
+        set orient [lindex [dict get $::row_segments $row_y] 0 2]
+        set cell_x $x
+        set ties {}
+        set inputs {}
+        foreach {suffix master_name} $row_cells {
+            set master [$::db findMaster $master_name]
+            set inst [odb::dbInst_create $block $master spare_${cluster}_$suffix]
+            $inst setOrient $orient
+            $inst setLocation $cell_x $row_y
+            $inst setPlacementStatus FIRM
+            incr cell_x [$master getWidth]
+            if {$master_name eq "sg13g2_tielo"} {
+                lappend ties $inst
+            } elseif {$master_name ne "sg13g2_antennanp"} {
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                        lappend inputs [$inst findITerm [$mterm getName]]
+                    }
+                }
+            }
+        }
+        spare_take $row_y $x $cell_x
+
+        # Inputs are shared out evenly over the row's tie cells.
+        set per_tie [expr {([llength $inputs] + [llength $ties] - 1) / [llength $ties]}]
+        foreach tie $ties {
+            set net [odb::dbNet_create $block [$tie getName]_low]
+            [$tie findITerm L_LO] connect $net
+            foreach iterm [lrange $inputs 0 [expr {$per_tie - 1}]] {
+                $iterm connect $net
+                incr pin_count
+            }
+            set inputs [lrange $inputs $per_tie end]
+            $net setDoNotTouch 1
+        }
+        if {[llength $inputs]} {
+            error "spare cluster $cluster: [llength $inputs] inputs left untied"
+        }
+    }
+    puts [format "spare cluster %s at (%.2f, %.2f) um, %d inputs tied" $cluster \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin_count]
+    lappend ::cluster_boxes [list $x $y [expr {$x + $::spare_width}] [expr {$y + 2 * $row_height}]]
+    incr ::clusters
+}
+
 set core [$block getCoreArea]
 set row_heights [lsort -integer [dict keys $row_segments]]
 set pitch [ord::microns_to_dbu $spare_pitch]
 set search_x [ord::microns_to_dbu $spare_search_x]
 set clusters 0
+set cluster_boxes {}
 set skipped 0
 for {set grid_y [expr {[$core yMin] + $pitch / 2}]} {$grid_y < [$core yMax]} {incr grid_y $pitch} {
     for {set grid_x [expr {[$core xMin] + $pitch / 2}]} {$grid_x < [$core xMax]} {incr grid_x $pitch} {
@@ -195,58 +247,84 @@ for {set grid_y [expr {[$core yMin] + $pitch / 2}]} {$grid_y < [$core yMax]} {in
             continue
         }
 
-        set cluster [format %02d $clusters]
-        set pin_count 0
-        foreach row_cells $spare_rows row_y [list $y [expr {$y + $row_height}]] {
-            set orient [lindex [dict get $row_segments $row_y] 0 2]
-            set cell_x $x
-            set ties {}
-            set inputs {}
-            foreach {suffix master_name} $row_cells {
-                set master [$db findMaster $master_name]
-                set inst [odb::dbInst_create $block $master spare_${cluster}_$suffix]
-                $inst setOrient $orient
-                $inst setLocation $cell_x $row_y
-                $inst setPlacementStatus FIRM
-                incr cell_x [$master getWidth]
-                if {$master_name eq "sg13g2_tielo"} {
-                    lappend ties $inst
-                } elseif {$master_name ne "sg13g2_antennanp"} {
-                    foreach mterm [$master getMTerms] {
-                        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-                            lappend inputs [$inst findITerm [$mterm getName]]
-                        }
-                    }
-                }
-            }
-            spare_take $row_y $x $cell_x
+        spare_cluster $x $y
+    }
+}
 
-            # Inputs are shared out evenly over the row's tie cells.
-            set per_tie [expr {([llength $inputs] + [llength $ties] - 1) / [llength $ties]}]
-            foreach tie $ties {
-                set net [odb::dbNet_create $block [$tie getName]_low]
-                [$tie findITerm L_LO] connect $net
-                foreach iterm [lrange $inputs 0 [expr {$per_tie - 1}]] {
-                    $iterm connect $net
-                    incr pin_count
-                }
-                set inputs [lrange $inputs $per_tie end]
-                $net setDoNotTouch 1
-            }
-            if {[llength $inputs]} {
-                error "spare cluster $cluster: [llength $inputs] inputs left untied"
+# Registers out of reach
+# The grid leaves the slot columns under the north macros far from any
+# cluster. The farthest register out of reach gets a cluster at the nearest
+# free place, which is at a column end or in a gap between slot registers,
+# until every register is in reach or has no free place within it. The reach
+# is 10 um under the 200 um target, because resizing and legalization still
+# move the registers.
+set spare_reach [ord::microns_to_dbu 190.0]
+set registers [lmap inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]
+        || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]
+}]
+set unreachable {}
+set reach_clusters 0
+while {1} {
+    set worst -1
+    foreach register $registers {
+        lassign $register register_x register_y name
+        set nearest -1
+        foreach box $cluster_boxes {
+            lassign $box x0 y0 x1 y1
+            set distance [expr {max(0, $x0 - $register_x, $register_x - $x1) + max(0, $y0 - $register_y, $register_y - $y1)}]
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
             }
         }
-        puts [format "spare cluster %s at (%.2f, %.2f) um, %d inputs tied" $cluster \
-            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin_count]
-        incr clusters
+        if {$nearest > $spare_reach && $nearest > $worst && $name ni $unreachable} {
+            set worst $nearest
+            set worst_register $register
+        }
     }
+    if {$worst < 0} break
+
+    # Candidate places within reach, nearest to the register first.
+    lassign $worst_register register_x register_y name
+    set candidates {}
+    foreach y $row_heights {
+        set dy [expr {max(0, $y - $register_y, $register_y - $y - 2 * $row_height)}]
+        if {$dy > $spare_reach} continue
+        set span [expr {$spare_reach - $dy + $spare_width}]
+        set first [expr {[$core xMin] + (($register_x - $span - [$core xMin]) / $site_width) * $site_width}]
+        for {set x $first} {$x <= $register_x + $spare_reach - $dy} {incr x $site_width} {
+            set distance [expr {max(0, $x - $register_x, $register_x - $x - $spare_width) + $dy}]
+            if {$distance <= $spare_reach} {
+                lappend candidates [list $distance $x $y]
+            }
+        }
+    }
+    set found 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance x y
+        if {[spare_fits $x $y]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        puts [format "spare cells: no free place within %.2f um of %s" [ord::dbu_to_microns $spare_reach] $name]
+        lappend unreachable $name
+        continue
+    }
+    puts [format "spare cells: %s was %.2f um from the nearest cluster" $name [ord::dbu_to_microns $worst]]
+    spare_cluster $x $y
+    incr reach_clusters
 }
 set spares [lmap inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     set inst
 }]
-puts "spare cells: $clusters clusters, [llength $spares] cells, $skipped grid points without a cluster"
+puts "spare cells: $clusters clusters, $reach_clusters of them for registers out of reach,\
+    [llength $spares] cells, $skipped grid points without a cluster, [llength $unreachable] registers out of reach"
 
 # The supply pins are joined before the spares become don't-touch, because
 # global_connect passes over don't-touch cells.

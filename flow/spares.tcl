@@ -1,10 +1,12 @@
-# SPARE CELLS ON THE FINAL DATABASE
+# SPARE CELLS
 # Where the spare clusters stand and how far each register of the block is
-# from the nearest one. A cluster is the bounding box of its spare_NN_*
-# cells, its tie cells included. A register's distance is the Manhattan
-# distance from its centre to the nearest point of that box, the wire that
-# a later ECO would add at least. The boxes go to SPARES_DIR/spares.txt for
-# flow/spares.py, which draws runs/kauai_dsp_spares.png.
+# from the nearest one, on the final database unless SPARES_DB names
+# another. A cluster is the bounding box of its spare_NN_* cells, its tie
+# cells included. A register's distance is the Manhattan distance from its
+# centre to the nearest point of that box, the wire that a later ECO would
+# add at least, and it fails above 200 um. The boxes go to
+# SPARES_DIR/spares.txt for flow/spares.py, which draws
+# runs/kauai_dsp_spares.png.
 set database [expr {[info exists ::env(SPARES_DB)] ? $::env(SPARES_DB) : "build/flow/7_final.odb"}]
 set out_dir [expr {[info exists ::env(SPARES_DIR)] ? $::env(SPARES_DIR) : "build/flow"}]
 read_db $database
@@ -114,3 +116,11 @@ dict for {cluster value} $clusters {
     puts $file [list cluster [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
 }
 close $file
+
+# LIMIT
+set limit 200.0
+if {[microns $worst] > $limit} {
+    puts [format "FAIL spares: %s is %.2f um from the nearest cluster, over %.0f um" \
+        $worst_name [microns $worst] $limit]
+    exit 1
+}
