@@ -109,6 +109,7 @@ ci:
 	signoff run signoff/kauai_dsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory eco1-source
 	signoff run signoff/kauai_dsp_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
+	$(MAKE) --no-print-directory check-fetch-hold
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/kauai_dsp.toml --early $(BUILD)/3_4_global_place.odb
 
@@ -152,3 +153,5 @@ include flow/checks.mk
 include flow/backend.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/hold.mk
+include flow/power.mk

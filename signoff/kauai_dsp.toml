@@ -18,3 +18,12 @@ gds = "$flow/7_final.gds"
 # Activity comes from the bench's sustained FIR workload.
 [power]
 workload = "test=workload"
+
+# FAULTS
+# The fetch hold forced off: the locked bench cannot see it, so the read
+# count bench must.
+[[fault]]
+name = "fetch_hold_off"
+patch = "tests/faults/fetch_hold_off.patch"
+command = "make check-fetch-hold"
+says = "HOLD FAIL"

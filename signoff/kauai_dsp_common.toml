@@ -51,3 +51,12 @@ from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter each domain through a reset synchronizer of that domain"
 
+
+# POWER
+# Release 1.5 draws at most 30.4 mW on the bench's FIR workload at the
+# typical corner, 15% under release 1.4's 35.80 mW, so that the chip's power
+# budget for the tile shrinks by the same share. Sign-off's figure leaves
+# glitch power out.
+[[goal]]
+figure = "power_mw"
+max = 30.4
