@@ -155,3 +155,4 @@ include flow/views.mk
 include flow/eco1.mk
 include flow/hold.mk
 include flow/power.mk
+include flow/abstract.mk

@@ -408,6 +408,8 @@ The other fields of a control operation act as in any operation. When a fetch re
 
 An operation with an S access waits until a sample is at the head of the input FIFO. While it waits nothing issues, and the operations already issued go on, so a store already issued still reaches the output stream.
 
+From release 1.5 the program memory is left idle at the loop-backs of a loop whose body is one operation, since the operation register already holds that word. This saves power only. No port, pin, latency or result changes, and every operation issues in the same cycle as in release 1.4.
+
 Configuration packets
 =====================
 
@@ -522,7 +524,7 @@ A core reset keeps every memory word, except at most the one word being written 
 ECO 1
 =====
 
-Release 1.4 is built in two forms on the same base layers: the base, and ECO 1, a change in metal only. Everything in this document holds for both, except ``irq``.
+Releases 1.4 and 1.5 are each built in two forms on one base: the base, and ECO 1, a change in metal only. Release 1.5 has base layers of its own and ECO 1 is made again on them, with the same ports and pins as release 1.4. Everything in this document holds for both forms, except ``irq``.
 
 .. list-table::
    :header-rows: 1

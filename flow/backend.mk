@@ -106,8 +106,9 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 # about an hour, most of it DRC. Our own checks follow on the same database:
 # floorplan, scan and slot targets, the scan shift through every chain, the
 # four-state reset check, the read-back of the views, timing with the fill
-# extracted, buffer chains and the density of the filled GDS. Misses stand
-# in signoff/pending.
+# extracted, buffer chains, the density of the filled GDS, and the outline
+# and pins of both LEFs against release 1.4's. Misses stand in
+# signoff/pending.
 signoff: gds views eco1-gds
 	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco1
 
@@ -119,6 +120,7 @@ signoff-base:
 	$(MAKE) --no-print-directory fill-timing
 	$(MAKE) --no-print-directory buffer-chains
 	$(MAKE) --no-print-directory density-report
+	$(MAKE) --no-print-directory abstract-compare
 
 # The size is judged on a routed database only, so its fault runs on the
 # final one: a target of 25,000 cells must fail.

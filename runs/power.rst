@@ -187,3 +187,15 @@ Fault check
    power-breakdown-faults: 2 faults caught
 
 The script also stops when a connected pin has no activity from the file, when a register is reached by no clock port, and when one of the clock, SRAM or logic sections comes out empty. Those cases were not run.
+
+Expected savings
+================
+
+We set each measure of release 1.5 against P1's rows before building it. The plan's estimates from the kit's Liberty (hold at most 4.3 mW, gate copies about 1 mW, sizing 0.3 to 0.5 mW) are replaced by these.
+
+- **Fetch hold.** The program SRAM is 6.341 mW of P1's figure. In the workload run the locked bench's FIR reads it 5,462 times in 6,235 core cycles, and with the hold 254 times (``make check-fetch-hold`` scratch harness on the workload case, 124 reads held for each of the 42 outputs). Sign-off times the read energy (68.9 pJ) by the duties of ``A_MEN`` and ``A_REN`` taken as independent, which gave 6.34 mW at duties of 0.874 and 0.873, and gives about 0.01 mW at 0.041. By the Liberty's energy per read alone the cost falls from 7.22 to 0.34 mW, so sign-off's figure understates both. We expect about 6.3 mW by sign-off's figure. The operation register's bank (0.590 mW, of which 0.517 mW in its leaf buffers and clock pins) is clocked only where the SRAM is read, so we expect about 0.5 mW more. Together about 6.8 mW.
+- **Leaf buffers sized to their load.** P1 has 651 core leaf buffers, all ``sg13g2_buf_8``, at 3.074 mW, of which about two thirds is the buffers' internal power and the rest the switching of their nets, which stays. A trial of the sizing rule on R10's placed database gave 68 ``sg13g2_buf_2`` and 192 ``sg13g2_buf_4`` of 861 leaf buffers. Internal power scales about with drive, so we expect 0.3 to 0.4 mW, with a little more from the lighter load on the gate copies.
+- **Fewer gate copies.** A copy costs about 3.4 uW (1.636 mW for 480) plus its clock pin on the root tree. Banks with enable slack to spare are mostly the FIFO storage and the operand and capture slots, whose registers spread over more than the 150 um span, so a larger count within the same span merges few groups. We expect under 0.1 mW. Spans of 225 and 300 um would have removed 111 and 270 copies, and were not taken (``runs/clock_tree_gates.rst``).
+- **Sizing down at global route.** Repair buffers and upsized cells off the critical paths are 2.244 mW of buffers alone. We expect 0.2 to 0.4 mW.
+
+Together these give about 7.4 mW against the 5.4 mW asked, almost all of it from the hold. The breakdown also shows two rows that none of the measures touches. The core root tree is 6.002 mW in 223 cells, nearly all ``sg13g2_buf_16``, because the tree builder was given ``sg13g2_buf_16`` as its root buffer and sizes its cluster buffers from the same list. Smaller cluster buffers would change insertion delay, skew and the SRAM clocks' lead, which release 1.5 keeps, so it is left for a later release. The register clock pins (5.926 mW) follow from the number of registers and the activity of their gates.
