@@ -156,3 +156,4 @@ include flow/eco1.mk
 include flow/hold.mk
 include flow/power.mk
 include flow/abstract.mk
+include flow/clock_table.mk

@@ -132,3 +132,40 @@ Release 1.4 added spare cells to the base and made ECO 1 on them (see the plan, 
      - medium
      - The distance is corrected in the plan. Before any edit, the ECO script estimates the cost of the chosen spare with placement parasitics and goes ahead only if the slack with fill at both D pins, less that cost, stays at or above 0.05 ns.
      - the go/no-go figures in ``runs/eco1.rst``, setup of ``kauai_dsp_eco1`` at the slow corner, and ``make fill-timing`` on ECO 1's database
+
+Release 1.5 recovers power on a new base (see the plan, section Fetch hold, and ``runs/power.rst``). The change was reviewed in the same way, and five findings held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR14
+     - The sizing step sizes the overflow logic down until only the flow's 0.25 ns margin at the ``st_overflow`` D pin remains. ECO 1 costs an or2 and up to a few hundred microns of wire, so its go/no-go stops, or the ``irq`` D pin ends below zero.
+     - high
+     - The cells of the ``st_overflow`` and ``irq`` D cones are kept don't-touch while the global-route stage sizes cells down, and ECO 1's go/no-go must pass on the new base.
+     - ECO 1's go/no-go figures on release 1.5's base in ``runs/eco1.rst``, and setup of ``kauai_dsp_eco1`` by sign-off and with the fill
+   * - DR15
+     - The plan's savings (fetch hold at most 4.3 mW, gate copies about 1 mW, sizing 0.3 to 0.5 mW) fall short of the 5.4 mW asked, and rest on the kit's Liberty rather than on the block's own figure.
+     - high
+     - A breakdown of release 1.4's figure from sign-off's own activity and parasitics, by a committed script, is taken before any change and gives each measure its expected saving. The same breakdown is taken on the new base.
+     - ``make power-breakdown`` on R10 (P1) and on the release run in ``runs/power.rst``, and sign-off's ``power_mw`` goal of 30.4 mW at both levels
+   * - DR16
+     - A cell next to the core clock trunk is sized down after detailed routing. Its nets are routed again and the router moves the trunk, so skew, the SRAM clocks' lead and the port figures change after the step that judged them.
+     - medium
+     - Cells are sized down only in the global-route stage, before detailed routing, so every later figure is judged after it.
+     - the clock and port figures of the release run against release 1.4's in ``runs/clock_tree_gates.rst`` and ``runs/signoff.rst``
+   * - DR17
+     - A mutant that forces the fetch hold off, or drops one of its terms, changes no port and no result, so the locked bench passes and the power goal is lost unnoticed.
+     - medium
+     - A separate bench counts program SRAM reads in one-operation loops against the rule of the plan, in 26 scenarios, and fails when the hold does not engage or engages where it must not.
+     - ``make check-fetch-hold`` in CI, and the sign-off fault ``fetch_hold_off`` of ``kauai_dsp``, which the bench catches
+   * - DR18
+     - Larger, re-cut groups put ``irq`` and ``st_overflow`` under two copies of the flag gate, and ECO 1's go/no-go, which asks for one gate instance, stops.
+     - medium
+     - The gate whose registers include ``irq`` and ``st_overflow`` keeps all its registers in one group under the original gate instance, and the clock-tree stage stops if it cannot.
+     - ECO 1's go/no-go on release 1.5's base
