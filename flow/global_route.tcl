@@ -61,9 +61,11 @@ shorten_buffer_chains [ord::get_db_block]
 repair_timing -setup -setup_margin 0.3 -skip_buffering -verbose
 
 # POWER RECOVERY
-# Cells sized up by the repairs above, on paths that now hold more slack than
-# the 0.3 ns margin, are sized back down here, before detailed routing, so
-# that the tree, the port figures, fill and every slack are judged after it.
+# Cells on paths that hold more slack than the 0.3 ns margin, many of them
+# sized up by the repairs above, are sized down here, before detailed
+# routing, so that the tree, the port figures, fill and every slack are
+# judged after it. The resizer lets the worst slack fall to about half the
+# margin (0.30 to 0.15 ns on the first trial).
 # The cells of the st_overflow and irq D cones are kept out, so that the
 # room left for ECO 1 is not spent.
 set eco1_cone {}
@@ -79,6 +81,11 @@ puts "power recovery: [llength $eco1_cone] cells of the st_overflow and irq D co
 set_dont_touch $eco1_cone
 repair_timing -recover_power 100 -setup_margin 0.3 -verbose
 unset_dont_touch $eco1_cone
+
+# The smaller drivers leave some long nets over their slew and capacitance
+# limits (up to 1.8 ns at SRAM data pins on the first trial), so those are
+# repaired again before hold.
+repair_design -slew_margin 30 -cap_margin 20
 
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
