@@ -21,7 +21,7 @@ VIEWS := build/views
 FINAL ?= $(BUILD)
 CHECKS_OUT ?= build
 
-.PHONY: cts route final eco gds views signoff signoff-base check-size-faults picture-routed spares spares-placed density-report fill-margin port-cells \
+.PHONY: cts route final eco gds views signoff signoff-base check-size-faults picture-routed spares spares-check spares-placed density-report fill-margin port-cells \
 	buffer-chains fill-timing fill-timing-faults
 
 # CLOCK TREE
@@ -106,9 +106,9 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco_final-$(ECO_FINAL_KEY)
 # about an hour, most of it DRC. Our own checks follow on the same database:
 # floorplan, scan and slot targets, the scan shift through every chain, the
 # four-state reset check, the read-back of the views, timing with the fill
-# extracted, buffer chains, the density of the filled GDS, and the outline
-# and pins of both LEFs against release 1.4's. Misses stand in
-# signoff/pending.
+# extracted, buffer chains, the density of the filled GDS, the outline and
+# pins of both LEFs against release 1.4's, and every register within 200 um
+# of a spare cluster. Misses stand in signoff/pending.
 signoff: gds views eco1-gds
 	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco1
 
@@ -121,6 +121,7 @@ signoff-base:
 	$(MAKE) --no-print-directory buffer-chains
 	$(MAKE) --no-print-directory density-report
 	$(MAKE) --no-print-directory abstract-compare
+	$(MAKE) --no-print-directory spares-check
 
 # The size is judged on a routed database only, so its fault runs on the
 # final one: a target of 25,000 cells must fail.
@@ -170,11 +171,14 @@ picture-routed: gds
 # The spare clusters of the base's final database, the distance from each
 # register to the nearest one, and their picture in runs/. It fails when any
 # register is over 200 um from every cluster.
-spares: eco
+spares: spares-check
+	klayout -b -r flow/spares.py -rd boxes_file=$(BUILD)/spares.txt -rd png_file=runs/kauai_dsp_spares.png
+
+# The distances alone, failing over 200 um, as one of the base's own checks.
+spares-check: eco
 	SPARES_DB=$(BUILD)/7_final.odb SPARES_DIR=$(BUILD) $(OPENROAD) flow/spares.tcl > $(LOGS)/spares.log 2>&1 \
 		|| { tail -n 5 $(LOGS)/spares.log; exit 1; }
 	@grep -E '^(spares|FAIL)' $(LOGS)/spares.log
-	klayout -b -r flow/spares.py -rd boxes_file=$(BUILD)/spares.txt -rd png_file=runs/kauai_dsp_spares.png
 
 # The same report on the placed database, before the clock tree, with no
 # picture.
