@@ -227,11 +227,11 @@ The new path into ``irq`` is the ``st_overflow`` path with an or2 and up to a fe
 
 - ``eco/eco1_irq_overflow/`` holds the patches of the RTL (one line of ``kauai_status.sv``), the specification, the reference model and the bench. ``make eco1-source`` applies them to a copy of the checkout in ``build/eco1/source``, regenerates every bench case from the patched model there, and writes the copy's design file. The copy is synthesized with the unchanged script for equivalence.
 - Before any edit, ``flow/eco1.tcl`` checks on the base's final database that both registers take their clock from one gate instance and reads the setup slack at both D pins at the slow corner with the fill extracted as grounded metal. ``make eco1-cone`` proves that the resynthesized ``irq`` D cone equals the base's ``irq`` D cone ORed with the base's ``st_overflow`` D net, with every register, clock gate and SRAM cut out (``scripts/eco1_cone.py``).
-- The script takes the free spare ``sg13g2_or2_1`` with the shortest Manhattan wire to the old ``irq`` D net, the ``st_overflow`` D net and the ``irq`` D pin. The cost of the change is estimated with placement parasitics before and after the edit in the same session and taken off the slack with fill, and the change goes ahead only if both D pins keep at least 0.05 ns.
+- The script takes the free spare ``sg13g2_or2_1`` with the shortest Manhattan wire to the old ``irq`` D net, the ``st_overflow`` D net and the ``irq`` D pin. The cost of the change is estimated with placement parasitics before and after the edit in the same session and taken off the slack with fill, and the change goes ahead only if both D pins keep at least 0.05 ns. The estimate's slow-corner wire values carry sign-off's 1.12 scaling of the capacitance and a detour factor, the ratio of routed to Manhattan length over the base's two-pin nets of 20 to 200 um (1.041 on R10).
 - The spare's inputs leave their tie net for the old ``irq`` D net and the ``st_overflow`` D net, and its output drives the ``irq`` D pin on a new net. The touched nets, with the tie net that the spare leaves, are routed again on Metal1 to Metal3 in a scratch session from the DEF, in which every other net is held as special wiring, and their wiring is copied back. The router on a routed database otherwise moves neighbours and clock trunks, and fixed wires and don't-touch do not stop it. A touched net whose old wiring reached a higher layer is named in the run record.
 - Fill on Metal1 to Metal3 is taken out before the route and put back after with the same rules. Metal4, Metal5, TopMetal1, their vias and their fill stay as they are.
-- ``signoff/kauai_dsp_eco1.toml`` includes the same locked limits and settings. Its bench is the patched bench, its netlist for equivalence the resynthesized copy, and its ``[frozen]`` table starts from the base's final database and keeps ports, pins, pin order, outline, clock tree, placement and base layers, with Metal4, Metal5, TopMetal1 and Via3, Via4 and TopVia1 held. Its own targets: no cell added, removed, moved or resized, and at most five nets routed again by sign-off's count (the four touched nets, and one more that it counted on the trial run, where only the fill on Metal1 to Metal3 had changed besides them).
-- The own checks (floorplan and size, scan shift, four-state reset, views at both corners, fill timing, buffer chains and density) run on ECO 1's database as well, and ``make eco1-views`` writes its hand-off views in ``build/views/eco1``.
+- ``signoff/kauai_dsp_eco1.toml`` includes the same locked limits and settings. Its bench is the patched bench, its netlist for equivalence the resynthesized copy, and its ``[frozen]`` table starts from the base's final database and keeps ports, pins, pin order, outline, clock tree, placement and base layers, with Metal4, Metal5, TopMetal1 and Via3, Via4 and TopVia1 held. Its own targets: no cell added, removed, moved or resized, and at most five nets routed again by sign-off's count. Sign-off counts the four touched nets and the fill, as one net named ``fill``, which must change because the new wiring runs over base fill shapes on Metal2 and Metal3. The ECO script writes these five to ``build/eco1/eco1_nets.txt``, and ``make eco1-nets`` fails when the bound differs from the length of that list.
+- The own checks (floorplan and size, scan shift, four-state reset, views at both corners, fill timing, buffer chains and density) run on ECO 1's database as well, and ``make eco1-views`` writes its hand-off views in ``build/views/eco1``. ECO 1 adds three of its own: the net count above, ``make eco1-pins``, which writes the setup slack with fill at both D pins of the base and of ECO 1 and fails when ECO 1's are under 0.05 ns, and ``make eco1-fill-margin``, the fill margin of ECO 1's final database.
 
 Hierarchy
 =========

@@ -20,7 +20,8 @@ ECO1_VIEWS_KEY := $(call key,$(ECO1_FINAL_KEY),flow/views.tcl constraints/kauai_
 ECO1_VIEWS := $(VIEWS)/eco1
 
 .PHONY: eco1-source eco1-synth eco1-base eco1-base-faults eco1-cone eco1-cone-faults eco1 eco1-gds \
-	eco1-views base-cells signoff-eco1
+	eco1-views base-cells eco1-nets eco1-nets-faults eco1-fill-margin eco1-fill-margin-faults \
+	eco1-pins eco1-pins-faults signoff-eco1
 
 # PATCHED COPY
 eco1-source:
@@ -137,9 +138,95 @@ $(ECO1_STAMPS)/views-$(ECO1_VIEWS_KEY): $(ECO1_STAMPS)/eco1_final-$(ECO1_FINAL_K
 	done
 	@touch $@
 
+# NET COUNT
+# The bound of sign-off's nets_rerouted in signoff/kauai_dsp_eco1.toml must
+# equal the number of nets in the list that flow/eco1.tcl writes, the fill
+# included. A list with one net too many must fail.
+ECO1_NETS_LIST ?= $(ECO1)/eco1_nets.txt
+ECO1_TOML := signoff/kauai_dsp_eco1.toml
+define eco1_nets_check
+	listed=$$(grep -c . $(1)) || { echo "FAIL eco1 nets: no list in $(1)"; exit 1; }; \
+	bound=$$(awk '/^figure = "nets_rerouted"/ {found = 1} found && /^max = / {print $$3; exit}' $(ECO1_TOML)); \
+	if [ -z "$$bound" ]; then echo "FAIL eco1 nets: no nets_rerouted bound in $(ECO1_TOML)"; exit 1; fi; \
+	if [ "$$listed" -ne "$$bound" ]; then \
+		echo "FAIL eco1 nets: $(1) lists $$listed nets, the nets_rerouted bound is $$bound"; exit 1; \
+	fi; \
+	echo "PASS eco1 nets: $$listed nets listed, bound $$bound"
+endef
+
+eco1-nets: eco1
+	@cat $(ECO1_NETS_LIST)
+	@$(call eco1_nets_check,$(ECO1_NETS_LIST))
+
+eco1-nets-faults: eco1
+	@mkdir -p $(ECO1)/faults
+	@{ cat $(ECO1_NETS_LIST); printf 'u_status.irq_extra\tnet added for the fault run\n'; } > $(ECO1)/faults/nets_extra.txt
+	@if ( $(call eco1_nets_check,$(ECO1)/faults/nets_extra.txt) ) > $(ECO1)/faults/nets_extra.log 2>&1; then \
+		echo "fault extra net was not caught"; exit 1; \
+	fi
+	@grep -q '^FAIL eco1 nets' $(ECO1)/faults/nets_extra.log || { echo "fault extra net failed elsewhere"; exit 1; }
+	@echo "fault extra net: $$(grep -m1 '^FAIL eco1 nets' $(ECO1)/faults/nets_extra.log)"
+
+# FILL MARGIN
+# make fill-margin on ECO 1's final database and extraction, with the same
+# factors and script. A figure, not a pass. It fails when a session stops or
+# prints no result, as on a missing extraction (the fault run).
+ECO1_FILL_MARGIN := $(ECO1)/fill_margin
+ECO1_FILL_SPEF ?= $(ECO1)/7_final.spef
+define eco1_fill_margin_run
+	@mkdir -p $(ECO1_FILL_MARGIN)
+	@for factor in $(FILL_FACTORS); do \
+		FILL_DB=$(ECO1)/7_final.odb FILL_SPEF=$(1) FILL_OUT=$(ECO1_FILL_MARGIN) \
+			FILL_FACTOR=$$factor openroad -no_init -exit -threads 4 scripts/fill_margin.tcl \
+			> $(ECO1_FILL_MARGIN)/$(2)$$factor.log 2>&1 || { tail -n 3 $(ECO1_FILL_MARGIN)/$(2)$$factor.log; exit 1; }; \
+		grep '^FILL MARGIN' $(ECO1_FILL_MARGIN)/$(2)$$factor.log || { echo "factor $$factor printed no result"; exit 1; }; \
+	done
+endef
+
+eco1-fill-margin: eco1
+	$(call eco1_fill_margin_run,$(ECO1_FILL_SPEF),factor_)
+
+eco1-fill-margin-faults: eco1
+	@if $(MAKE) --no-print-directory eco1-fill-margin ECO1_FILL_SPEF=$(ECO1)/faults/missing.spef \
+			FILL_FACTORS=1.00 > $(ECO1)/faults/fill_margin_missing.log 2>&1; then \
+		echo "fault missing extraction was not caught"; exit 1; \
+	fi
+	@grep -q 'missing.spef is missing' $(ECO1)/faults/fill_margin_missing.log \
+		|| { echo "fault missing extraction failed elsewhere"; tail -n 5 $(ECO1)/faults/fill_margin_missing.log; exit 1; }
+	@echo "fault missing extraction: $$(grep -m1 'missing.spef is missing' $(ECO1)/faults/fill_margin_missing.log)"
+
+# D PINS
+# Setup slack with fill at the irq and st_overflow D pins of the base and of
+# ECO 1, with the fill extracted as grounded metal (scripts/eco1_pins.tcl),
+# in build/eco1/pins/report.txt. ECO 1's pins must keep the go/no-go bar of
+# 0.05 ns. The fault run raises every capacitance of ECO 1 by 50%.
+ECO1_PINS := $(ECO1)/pins
+ECO1_PINS_BAR := 0.05
+define eco1_pins_run
+	@mkdir -p $(ECO1_PINS)
+	@PINS_DB=$(2) PINS_LABEL=$(1) PINS_OUT=$(ECO1_PINS) $(3) \
+		openroad -no_init -exit -threads 4 scripts/eco1_pins.tcl > $(ECO1_PINS)/$(1).log 2>&1 \
+		&& echo pass > $(ECO1_PINS)/$(1).verdict || echo fail > $(ECO1_PINS)/$(1).verdict
+	@grep -E '^(ECO1 PINS|FAIL)' $(ECO1_PINS)/$(1).log || tail -n 20 $(ECO1_PINS)/$(1).log
+endef
+
+eco1-pins: eco eco1
+	$(call eco1_pins_run,base,$(BUILD)/7_final.odb,)
+	$(call eco1_pins_run,eco1,$(ECO1)/7_final.odb,PINS_BAR=$(ECO1_PINS_BAR))
+	@grep -qx pass $(ECO1_PINS)/base.verdict && grep -qx pass $(ECO1_PINS)/eco1.verdict
+	@cat $(ECO1_PINS)/base.txt $(ECO1_PINS)/eco1.txt > $(ECO1_PINS)/report.txt
+	@echo "PASS eco1 pins: $(ECO1_PINS)/report.txt"
+
+eco1-pins-faults: eco1
+	$(call eco1_pins_run,scaled,$(ECO1)/7_final.odb,PINS_BAR=$(ECO1_PINS_BAR) PINS_SCALE=1.5)
+	@grep -qx fail $(ECO1_PINS)/scaled.verdict || { echo "fault scaled was not caught"; exit 1; }
+	@grep -q '^FAIL eco1 pins' $(ECO1_PINS)/scaled.log || { echo "fault scaled failed elsewhere"; exit 1; }
+	@echo "fault scaled: $$(grep -m1 '^FAIL eco1 pins' $(ECO1_PINS)/scaled.log)"
+
 # SIGN-OFF
 # The command on ECO 1's configuration, then the same own checks as the
-# base's on ECO 1's database, GDS and views.
+# base's on ECO 1's database, GDS and views, and ECO 1's own: the net count,
+# the D pins and the fill margin.
 signoff-eco1:
 	signoff run signoff/kauai_dsp_eco1.toml --out build/signoff/kauai_dsp_eco1
 	CHECK_DB=$(ECO1)/7_final.odb $(OPENROAD) flow/check_floorplan.tcl
@@ -148,3 +235,6 @@ signoff-eco1:
 	$(MAKE) --no-print-directory fill-timing FINAL=$(ECO1) CHECKS_OUT=$(ECO1)
 	$(MAKE) --no-print-directory buffer-chains FINAL=$(ECO1) CHECKS_OUT=$(ECO1)
 	$(MAKE) --no-print-directory density-report FINAL=$(ECO1) CHECKS_OUT=$(ECO1)
+	$(MAKE) --no-print-directory eco1-nets
+	$(MAKE) --no-print-directory eco1-pins
+	$(MAKE) --no-print-directory eco1-fill-margin

@@ -124,7 +124,44 @@ puts [format "ECO1 spare: %s, %.1f um of Manhattan wire" [$spare getName] [ord::
 # st_overflow's slack with fill. The change goes ahead only if every path
 # keeps at least 0.05 ns, a margin for the estimate. Nothing is written
 # before that.
+#
+# The slack with fill is timed on the extraction scaled by 1.12 at the slow
+# corner, as sign-off scales it, and routed wires run longer than the
+# placement estimate's Manhattan trees. The estimate takes both into its
+# slow-corner wire values, the detour as the ratio of routed to Manhattan
+# length over the base's two-pin signal nets of 20 to 200 um. With the
+# platform's values alone the cost fell short of the routed one by 0.02 ns
+# on R10 and 0.06 ns on S1 and S2 (runs/eco1.rst).
+source flow/eco1_wires.tcl
+set routed_length 0
+set manhattan_length 0
+set detour_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2 || [$net getWire] eq "NULL"} continue
+    lassign [pin_xy [lindex $iterms 0]] x0 y0
+    lassign [pin_xy [lindex $iterms 1]] x1 y1
+    set distance [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+    if {$distance < [ord::microns_to_dbu 20] || $distance > [ord::microns_to_dbu 200]} continue
+    foreach shape [wire_shapes [$net getWire]] {
+        lassign $shape kind object x1 y1 x2 y2
+        if {$kind eq "box"} {
+            incr routed_length [expr {max($x2 - $x1, $y2 - $y1)}]
+        }
+    }
+    incr manhattan_length $distance
+    incr detour_nets
+}
+if {$detour_nets == 0} {
+    error "no routed two-pin net to take the detour from"
+}
+set detour [expr {double($routed_length) / $manhattan_length}]
+puts [format "ECO1 detour: %.3f, routed over Manhattan length of %d two-pin nets" $detour $detour_nets]
+
 source $platform_dir/setRC.tcl
+set_wire_rc -signal -corner slow -resistance [expr {2.07259e-3 * $detour}] \
+    -capacitance [expr {1.73072e-4 * 1.12 * $detour}]
 estimate_parasitics -placement
 foreach inst [list $irq $overflow] {
     dict set estimated_before $inst [d_slack $inst]
@@ -177,14 +214,23 @@ if {!$go} {
 }
 puts "ECO1 GO: every projected slack is above the bar"
 
-set touched [lsort -unique [concat [list [$irq_net getName] [$overflow_net getName] [$irq_next getName]] $tie_nets]]
+# NET LIST
+# The nets that the ECO routes again, each with its part in the change,
+# for the bound of sign-off's nets_rerouted.
+set roles [dict create \
+    [$irq_net getName] "old irq D net" \
+    [$overflow_net getName] "st_overflow D net" \
+    [$irq_next getName] "new irq D net"]
+foreach name $tie_nets {
+    dict set roles $name "tie net left by [$spare getName]"
+}
+set touched [lsort [dict keys $roles]]
 puts "ECO1 nets to route: $touched"
 
 # OLD WIRES
 # The touched nets lose their wiring and are routed again whole. A net
 # whose old wiring reached above Metal3 changes that layer too, and is
 # named here.
-source flow/eco1_wires.tcl
 set low_layers {Metal1 Via1 Metal2 Via2 Metal3}
 foreach name $touched {
     set net [$block findNet $name]
@@ -214,13 +260,18 @@ foreach name $touched {
 # FILL
 # Fill on Metal1 to Metal3 is taken out before routing and put back after
 # with the same rules. The fill on the held layers stays as it is.
-set fill_removed 0
+proc fill_key {fill} {
+    set box [$fill getRect]
+    list [[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set base_fill [dict create]
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] in $low_layers} {
+        dict set base_fill [fill_key $fill] 1
         odb::dbFill_destroy $fill
-        incr fill_removed
     }
 }
+set fill_removed [dict size $base_fill]
 puts "ECO1 fill: $fill_removed shapes removed on Metal1 to Metal3"
 
 # SCRATCH ROUTE
@@ -280,11 +331,56 @@ density_fill -rules $low_rules -area [list \
     [expr {[ord::dbu_to_microns [$die xMax]] - $margin}] \
     [expr {[ord::dbu_to_microns [$die yMax]] - $margin}]]
 set fill_added 0
+set fill_new 0
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] in $low_layers} {
         incr fill_added
+        set key [fill_key $fill]
+        if {[dict exists $base_fill $key]} {
+            dict unset base_fill $key
+        } else {
+            incr fill_new
+        }
     }
 }
 puts "ECO1 fill: $fill_added shapes put back on Metal1 to Metal3"
+
+# FILL CHANGE
+# Sign-off counts the fill of every layer as one more net, named fill. A
+# base fill shape that the new wiring overlaps cannot come back, so the fill
+# changes whenever the new wiring crosses one, and then it is listed.
+set new_wiring {}
+foreach name $touched {
+    foreach shape [wire_shapes [[$block findNet $name] getWire]] {
+        lassign $shape kind object x1 y1 x2 y2
+        if {$kind eq "box"} {
+            lappend new_wiring [list [$object getName] $x1 $y1 $x2 $y2]
+        }
+    }
+}
+set fill_gone [dict size $base_fill]
+set fill_crossed 0
+foreach key [dict keys $base_fill] {
+    lassign $key layer x1 y1 x2 y2
+    foreach box $new_wiring {
+        lassign $box wire_layer wire_x1 wire_y1 wire_x2 wire_y2
+        if {$wire_layer eq $layer && $wire_x1 < $x2 && $x1 < $wire_x2 && $wire_y1 < $y2 && $y1 < $wire_y2} {
+            incr fill_crossed
+            break
+        }
+    }
+}
+puts "ECO1 fill change: $fill_gone base shapes gone, $fill_new new, $fill_crossed of the gone under the new wiring"
+if {$fill_gone + $fill_new > 0} {
+    dict set roles fill [format "fill on Metal1 to Metal3, %d base shapes gone (%d under the new wiring), %d new" \
+        $fill_gone $fill_crossed $fill_new]
+}
+
+set nets_file [open $eco_dir/eco1_nets.txt w]
+foreach name [concat $touched [lsearch -all -inline -exact [dict keys $roles] fill]] {
+    puts $nets_file "$name\t[dict get $roles $name]"
+}
+close $nets_file
+puts "ECO1 nets for sign-off's count: [dict size $roles] ($eco_dir/eco1_nets.txt)"
 
 write_db $eco_dir/7_eco1.odb

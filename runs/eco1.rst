@@ -282,7 +282,7 @@ Sign-off's ``frozen`` and ``goals`` of ``kauai_dsp_eco1`` read, against the base
    * - wire length
      - 2,319,710 um against the base's 2,319,610 um
 
-The ``irq`` and ``st_overflow`` D pins before the edit (the base's final database) and after it (ECO 1's final database). Sign-off's figures come from the ``sta.tsv`` files of its ``func`` runs; the figures with fill come from a scratch session with the setup of ``scripts/fill_timing.tcl`` (fill grounded, func mode) on each database:
+The ``irq`` and ``st_overflow`` D pins before the edit (the base's final database) and after it (ECO 1's final database). Sign-off's figures come from the ``sta.tsv`` files of its ``func`` runs. The figures with fill came from a scratch session with the setup of ``scripts/fill_timing.tcl`` (fill grounded, func mode) on each database, and ``make eco1-pins`` now gives the same four figures on R10's databases (``Net count, projection and D pins`` below):
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +341,95 @@ The own checks after sign-off, by the targets that ``make signoff`` calls:
      - pass, Activ 36.10%, Metal1 to Metal5 36.47% to 39.24%, TopMetal1 36.01%
      - pass, the same figures to two decimals
 
+Net count, projection and D pins
+================================
+
+Three questions that R10 left open were settled on a copy of R10's build. Only ECO 1 was made again (``make eco1``), by the changed ``flow/eco1.tcl``, and its final DEF is byte for byte the same as R10's.
+
+The fifth net
+-------------
+
+Sign-off's ``frozen`` counts as rerouted every net whose wiring differs on any layer, and it reads the fill of every layer as one more net, named ``fill``. Between R10's base and ECO 1 the DEFs differ in the four touched nets and in the fill on Metal2 and Metal3, where 14 base shapes went and 12 new ones came. The fill is the fifth net. The ECO has to touch it: 11 of the 14 shapes lay under the new wiring of ``_00489_``, ``_00488_`` and ``eco1_irq_next``, and the others within a few hundred nanometres of it, so no route of these nets could keep the base's fill.
+
+``flow/eco1.tcl`` now writes the nets that it routes, each with its part, and the fill when it changed, to ``build/eco1/eco1_nets.txt``:
+
+::
+
+   ECO1 fill change: 14 base shapes gone, 12 new, 11 of the gone under the new wiring
+   ECO1 nets for sign-off's count: 5 (build/eco1/eco1_nets.txt)
+   _00488_              old irq D net
+   _00489_              st_overflow D net
+   eco1_irq_next        new irq D net
+   spare_30_tie_1_low   tie net left by spare_30_or2
+   fill                 fill on Metal1 to Metal3, 14 base shapes gone (11 under the new wiring), 12 new
+
+The bound of ``nets_rerouted`` stays at 5, now as the length of this list, with its reason in ``signoff/kauai_dsp_eco1.toml``. ``make eco1-nets`` compares the two and runs in ``signoff-eco1``. A spare whose two inputs sat on two tie nets would make the list six long, and the check would then fail until the bound follows. Sign-off's ``--only frozen,goals`` on this build read:
+
+::
+
+   PASS  frozen       13 of 13 items passed, 87 s
+           pass nets_rerouted: 5 (at most 5)
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=5
+
+Its ``goals`` group failed only on the three locked goals whose figures come from groups that ``--only`` left out (``die_area_um2``, ``macro_area_um2``, ``bench_fir128_cycles_per_output``).
+
+The projection
+--------------
+
+The go/no-go estimated the cost of the change with the platform's wire values, which are nominal, and took it off the slack with fill, which is timed on the extraction scaled by 1.12 at the slow corner. The new and changed nets were also estimated as Manhattan trees, while routed wires run longer. The estimate's slow-corner wire values now carry both: the 1.12 scaling of the capacitance, and a detour factor applied to resistance and capacitance, taken on the base as the ratio of routed to Manhattan length over its two-pin signal nets of 20 to 200 um. On R10's base:
+
+::
+
+   ECO1 detour: 1.041, routed over Manhattan length of 3079 two-pin nets
+   ECO1 what-if, old irq path through spare_30_or2/A: 0.203 ns estimated cost, 0.988 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path through spare_30_or2/B into irq: 0.260 ns estimated cost, 0.366 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path: 0.091 ns estimated cost, 0.534 ns projected with fill (bar 0.05 ns)
+   ECO1 GO: every projected slack is above the bar
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, with fill, R10
+     - Projected before
+     - Projected now
+     - After the route (``make eco1-pins``)
+   * - ``irq`` D, new path through the B pin
+     - +0.387 ns
+     - +0.366 ns
+     - +0.366 ns
+   * - ``st_overflow`` D
+     - +0.547 ns
+     - +0.534 ns
+     - +0.528 ns
+
+The 1.12 scaling alone gave +0.372 ns and +0.538 ns. The bar stays at 0.05 ns. The change was checked on R10 only: S1's and S2's databases, where the old projection was 0.06 ns optimistic, are gone, so the new projection was not run on them. Release 1.5 will show whether 0.05 ns covers what is left.
+
+ECO 1's figures with fill
+-------------------------
+
+``make eco1-pins`` (``scripts/eco1_pins.tcl``) extracts each database with its fill as grounded metal, as ``make fill-timing`` does, scales the slow corner by 1.12 and writes the setup slack at both D pins to ``build/eco1/pins/report.txt``. It fails when ECO 1's pins keep less than the 0.05 ns bar. On R10's databases:
+
+::
+
+   base irq D setup with fill 1.191 ns (slow) from u_datapath.u_bank_steer.served_slot[0]$_DFF_P_/Q
+   base st_overflow D setup with fill 0.625 ns (slow) from u_datapath.u_accumulator.accumulator[3].exponent[1]$_DFF_P_/Q
+   eco1 irq D setup with fill 0.366 ns (slow) from u_datapath.u_accumulator.accumulator[3].exponent[1]$_DFF_P_/Q
+   eco1 st_overflow D setup with fill 0.528 ns (slow) from u_datapath.u_accumulator.accumulator[3].exponent[1]$_DFF_P_/Q
+
+These are the figures of the scratch session above. ``make eco1-fill-margin`` runs ``scripts/fill_margin.tcl`` with the factors of ``make fill-margin`` on ECO 1's final database and extraction, into ``build/eco1/fill_margin``:
+
+::
+
+   FILL MARGIN factor 1.00: setup 0.231 ns (slow), hold 0.059 ns (fast)
+   FILL MARGIN factor 1.02: setup 0.163 ns (slow), hold 0.059 ns (fast)
+   FILL MARGIN factor 1.05: setup 0.038 ns (slow), hold 0.061 ns (fast)
+   FILL MARGIN factor 1.10: setup -0.201 ns (slow), hold 0.063 ns (fast)
+   FILL MARGIN factor 1.20: setup -0.693 ns (slow), hold 0.067 ns (fast)
+
+These equal run F6 (``fill_margin.rst``), which ran the same script on the same database by hand.
+
+Both targets, and ``make eco1-nets``, run in ``signoff-eco1``, so one ``make signoff`` still runs every check of ECO 1. A whole ``make signoff`` was not run with them.
+
 Checks seen to fail
 ===================
 
@@ -349,4 +438,7 @@ Checks seen to fail
 - The go/no-go on release 1.3's database (above) and on S4: ``ECO1 NO GO: the projected slack is under the bar``.
 - The patched bench on the unpatched RTL: the three new runs and ``arith`` fail with ``irq low with st_error 0 st_overflow 1``.
 - ``flow/spares.tcl`` (``make spares``) on a database without spares, R10's scan-stitched database, made before the spares are placed: ``FAIL spares: no spare cell in .../3_3_scan_stitch.odb``, exit 1.
+- ``make eco1-nets-faults``: ECO 1's list with one more net, ``fault extra net: FAIL eco1 nets: build/eco1/faults/nets_extra.txt lists 6 nets, the nets_rerouted bound is 5``.
+- ``make eco1-pins-faults``: ECO 1's database with every capacitance 1.5 times larger, ``FAIL eco1 pins: irq D keeps -1.200 ns, under 0.05 ns``.
+- ``make eco1-fill-margin-faults``: the fill margin with a missing extraction, ``Error: fill_margin.tcl, 28 build/eco1/faults/missing.spef is missing``, exit 1.
 - The two faults of ``signoff/kauai_dsp_eco1.toml``, run by ``signoff run signoff/kauai_dsp_eco1.toml --only faults`` on run S1's ECO 1 build: ``eco1_spare_on_st_error`` (``tests/faults/eco1_wrong_net.tcl`` moves ``spare_30_or2/B`` from the ``st_overflow`` D net to the ``st_error`` D net) was ``caught by equiv:registers: 1 of 3651 registers' next states differ from the synthesised netlist: u_status.irq``, and ``eco1_irq_without_overflow`` (``tests/faults/eco1_drop_overflow.sh`` drops ``overflow_next`` from the ``irq`` line of the patched copy) was caught by the bench, ``BENCH FAIL arith: irq low with st_error 0 st_overflow 1``.

@@ -23,11 +23,14 @@ layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "Via3"]
 reason = "a metal-only change on the base's spare cells, routed on Metal1 to Metal3"
 
 # ECO TARGETS
-# No cell is added, removed, moved or resized. Four nets are routed again:
-# the old irq D net, the st_overflow D net, the new irq D net and the tie
-# net that the spare or2 leaves. Sign-off counted five on the trial run S1,
-# whose DEF differs from the base's in those four nets and in 14 fill
-# shapes on Metal1 to Metal3, so the bound is five.
+# No cell is added, removed, moved or resized. flow/eco1.tcl lists the nets
+# that it routes again in build/eco1/eco1_nets.txt: the old irq D net, the
+# st_overflow D net, the new irq D net and the tie net that the spare or2
+# leaves. Sign-off also counts the fill as one net, named fill, once any fill
+# shape on any layer changes. The fill on Metal1 to Metal3 must change,
+# because the new wiring runs over fill shapes of the base (11 of the 14 that
+# went on R10), and the script lists it as well. The bound is the length of
+# that list, five, and make eco1-nets fails when the two differ.
 [[goal]]
 figure = "cells_added"
 max = 0
