@@ -121,7 +121,7 @@ Release 1.4 added spare cells to the base and made ECO 1 on them (see the plan, 
      - Incremental global route, wire removal on the touched nets and detailed route on the routed base. The router also moves neighbours and the clock trunk, and fixed wires and don't-touch do not stop it, so a shape moves on Metal4 or Metal5 and the held layers fail ``frozen``.
      - high
      - Only the touched nets are routed, in a scratch session from the DEF with every other net held as special wiring, and their wiring is copied back. A touched net whose old wiring reached above Metal3 is named in the run record.
-     - ``frozen`` of ``kauai_dsp_eco1`` with Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 held, and its ``nets_rerouted`` target (at most 5: the four touched nets, and one more that sign-off counted on the trial run S1, where the fill on Metal1 to Metal3 had changed)
+     - ``frozen`` of ``kauai_dsp_eco1`` with Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 held, and its ``nets_rerouted`` target (at most 5: the four routed nets and the fill, which sign-off counts as one more net once a fill shape under the new wiring changes; ECO 1's script writes that list and ``make eco1-nets`` holds the bound to its length)
    * - DR11
      - ``irq`` has a clock gate of its own that opens on error, signal and clear only. An overflow alone sets ``st_overflow`` and the ``irq`` D pin reads 1, but ``irq`` does not load until the next error or signal.
      - medium
