@@ -64,7 +64,9 @@ Release 1.3 changes the flow after placement in four ways. Every signal input ge
 
 ## RTL freeze
 
-The RTL is frozen at commit b523b8b (`rtl/` has not changed since). At that commit synthesis gives 24,556 cells (22,115 without buffers and ties) and 3,651 flip-flops. The outline was derived at 53% utilization from the first synthesis: core 2,335.20 x 778.68 um and die 2,355.36 x 801.36 um.
+The RTL was frozen at commit b523b8b. At that commit synthesis gives 24,556 cells (22,115 without buffers and ties) and 3,651 flip-flops. The outline was derived at 53% utilization from the first synthesis: core 2,335.20 x 778.68 um and die 2,355.36 x 801.36 um.
+
+Since then `rtl/` has changed once, at commit b5bfefb for release 1.5, in `rtl/kauai_sequencer.sv` only: the fetch hold (see the plan, section Fetch hold), which adds two flip-flops. Its written reason is the power breakdown of release 1.4 (run P1, `runs/power.rst`), in which the program SRAM draws 6.34 of 35.80 mW because a one-operation loop reads it at every fetch. The locked bench and its cases run unchanged and pass. Any further RTL change needs a reason of its own from the breakdown.
 
 ## Status
 
