@@ -80,12 +80,14 @@ Limits of what was checked, as the sign-off command and our scripts report them:
 - Sign-off's own density option stays off, since it holds TopMetal2, which the chip owns, to its 25% minimum (`rule/TM2.c`); `make density-report` judges the block's layers instead. Activ filler fits only the ring outside the rows, and Activ clears its minimum by about one point.
 - Setup holds to about 5% more wire capacitance above the block's fill, judged by a uniform factor on ECO 1's database (`runs/fill_margin.rst`, F6). TopMetal2 routing and fill over the block are the chip's and were not extracted.
 - The LEF gives gate and diffusion areas on each pin's layer but no `ANTENNAPARTIALMETALAREA`, and whether a pin's route climbs above the pin's layer was not checked (`runs/antenna_lef.rst`).
-- ECO 1's go/no-go projects the new path's slack from placement estimates. After the route it was 0.06 ns worse than projected on S1 and S2, more than the 0.05 ns bar covers, and 0.021 ns worse on R10, so the bar alone does not guarantee that a later ECO meets timing. Sign-off and `make fill-timing` on the ECO's database judge the result.
-- `nets_rerouted` reads 5 where ECO 1 routes 4 nets. On S1 the DEFs also differed in 14 fill shapes on Metal1 to Metal3, and on R10 the fill put back was 2 shapes fewer than was taken out. How the command counts rerouted nets was not examined, and the bound of 5 was set from S1's run.
+- ECO 1's go/no-go projects the new path's slack from placement estimates. Its wire estimate now takes sign-off's slow-corner scaling and a detour factor measured on the routed base, and on R10's database it projected +0.366 ns where the route gave +0.366 ns (before, +0.387 ns). The older errors of 0.06 ns on S1 and S2 were not rechecked, since those databases are gone. Sign-off, `make eco1-pins` and `make fill-timing` on the ECO's database judge the result.
+- `nets_rerouted` counts the fill as one net once any fill shape changes, and ECO 1's new wiring displaces fill on Metal2 and Metal3. ECO 1's script lists the four routed nets and the fill, and `make eco1-nets` holds the bound of 5 to that list (`runs/eco1.rst`).
+- Sign-off's power figure leaves glitch power out, since its activity comes from a cycle-based simulation. It understates the multiplier's and the accumulate adder's power most. It also takes the SRAMs' state-dependent read energy as the product of the duties of `A_MEN` and `A_REN`, as if they were independent, although `A_REN` follows `A_MEN`. By the Liberty's energy per read, release 1.4's program SRAM drew 7.22 mW where sign-off gave 6.34 mW (`runs/power.rst`).
+- Three terms of the fetch hold's condition (the operation register holds a valid operation, its address is the fetch address, it is not a loop operation) can each be dropped without the hold bench noticing. By reasoning they are implied by the other terms for every program that the assembler accepts; this was not proved.
 - The base cell sum is checked only when ECO 1 is built; the base's own sign-off does not read it.
 - The SRAMs are black boxes to DRC and LVS.
 - The RTL proof rests on 20,000 random cycles for 2 of 12,235 compare points. Equivalence and the RTL proof compare with `scan_en` and `scan_mode` low only.
-- Crossings did not search the shift mode, and power leaves glitches out.
+- Crossings did not search the shift mode.
 - The flow's own timer counts antenna diodes in a net's fanout, and sign-off does not, so the flow's reports can show a net with a diode over eight loads that sign-off passes.
 - The size check reads "about 30,000" as within 10%, a reading of ours that the requirements do not state.
 - Gate-level runs start registers at random values. A bench fault that took a power-up word as output showed at one seed only, after a netlist change (`runs/signoff.rst`).
@@ -97,7 +99,7 @@ Limits of what was checked, as the sign-off command and our scripts report them:
 | Deliverable | Where |
 |---|---|
 | RTL, one module per file, top `kauai_dsp` | `rtl/` |
-| testbench, one top module with nine runs (twelve with ECO 1's patch) | `tb/`, cases in `tests/cases/` |
+| testbench, one top module with nine runs (twelve with ECO 1's patch), and the fetch hold bench | `tb/`, cases in `tests/cases/`, hold scenarios and their generator in `tests/hold/` |
 | reference model, assembler and case generator | `model/` |
 | constraints of the modes `func` and `shift` | `constraints/` |
 | synthesis, scan, floorplan, power grid, spare cells, placement, clock tree, routing, fill and ECO scripts | `flow/` (ECO 1: `flow/eco1.tcl`, `flow/eco1_route.tcl`, `flow/eco1.mk`) |
@@ -135,5 +137,10 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make fill-margin` | setup and hold of the final database with 0 to 20% more wire capacitance on top of the block's fill, for what the chip adds above it |
 | `make port-cells` | the cells behind the signal ports of the final database |
 | `make picture-routed` | the routed layout picture from the hand-off GDS |
-| `make spares` | the spare clusters of the base's final database, each register's distance to the nearest one, and the picture `runs/kauai_dsp_spares.png` |
+| `make spares`, `make spares-check`, `make spares-placed` | the spare clusters of the base's final database and each register's distance to the nearest one, failing over 200 um, with the picture `runs/kauai_dsp_spares.png`; the distances alone; the same on the placed database |
+| `make check-fetch-hold` | the fetch hold bench: program SRAM reads in 26 one-operation loop scenarios against the plan's rule, with the outputs checked against the model |
+| `make power-breakdown`, `make power-breakdown-faults` | the breakdown of sign-off's power figure by clock part, SRAM and unit, from a sign-off run folder (`POWER_RUN`); the fault runs give a missing and a mismatched activity file and must fail |
+| `make clock-table` | gates and copies, leaf buffers by size, clock wire, insertion, arrival spread, SRAM clock leads and the worst gate enable slack of a final database |
+| `make abstract-compare`, `make abstract-compare-faults` | the outline and pins of the base's and ECO 1's LEF against release 1.4's (`runs/abstract_release_1_4.txt`); the fault runs move and remove a pin and must fail |
+| `make eco1-nets`, `make eco1-pins`, `make eco1-fill-margin` | ECO 1's list of rerouted nets against the `nets_rerouted` bound; setup with fill at the `irq` and `st_overflow` D pins of both databases; the fill margin of ECO 1's database (each with a `-faults` target that must fail) |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the model |
