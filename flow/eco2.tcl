@@ -2,12 +2,13 @@
 set eco_input 7_eco_final
 set eco_output 7_eco2
 
-# PIN SWAPS
-# On trial T2 a pin swap in this round left a global route short of its pin,
-# and the repair stopped with GRT-0703 at +0.223 ns. This round therefore
-# repairs setup without pin swaps, and a repair that still stops on GRT-0703
-# keeps the moves made so far, says so, and goes on to the reroute, which
-# routes every changed net again.
+# GRT-0703
+# On trial T2 the setup repair of this round stopped with GRT-0703, a global
+# route that no longer reaches its pin, at +0.223 ns, and again at +0.220 ns
+# without pin swaps. The round repairs setup without pin swaps, as it ran
+# then, and a repair that stops on GRT-0703 keeps the moves made so far and
+# says so. The pass without buffering, hold repair and the reroute of every
+# changed net follow, and sign-off judges the result.
 rename repair_timing repair_timing_all_moves
 proc repair_timing {args} {
     if {"-setup" in $args} {
