@@ -80,11 +80,15 @@ gate, _ = cut(eco_netlist, "gate", False)
 print(f"eco1 cone: base irq D {registers['irq']}, base st_overflow D {registers['st_overflow']}")
 
 # PROOF
+# The hierarchy step drops every cell model that the base netlist does not
+# use, so the Liberty is read again for the cells that only the
+# resynthesized netlist has (one sg13g2_inv_16 in release 1.5).
 script = f"""
 read_liberty -ignore_miss_func {platform}/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_verilog {gold}
 read_verilog {gate}
 hierarchy -check -top gold
+read_liberty -overwrite -ignore_miss_func {platform}/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_verilog {gate}
 flatten gold gate
 opt_clean -purge
