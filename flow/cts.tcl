@@ -151,8 +151,7 @@ proc branch_groups {sinks size span} {
 # typical corner) and 0.2 fF for each micron of half perimeter. A full leaf of
 # eight registers within 40 um loads an sg13g2_buf_8 with about 32 fF, and an
 # sg13g2_buf_2 (up to 10 fF) or sg13g2_buf_4 (up to 24 fF) takes at most 1.5
-# times that load for each unit of drive, so no leaf slew exceeds that of the
-# widest full leaves.
+# times that load for each unit of drive.
 proc leaf_master {sinks} {
     set load [expr {2.94 * [llength $sinks] + 0.2 * [ord::dbu_to_microns [half_perimeter $sinks]]}]
     if {$load <= 10.0} {
