@@ -62,3 +62,67 @@ copies of each gate, so ``repair_design`` buffers them before the tree is
 built, and ``repair_timing`` rebuffers those on critical paths afterwards.
 The runs above are on the placed database that still has the address-loop
 miss of about 1.7 ns, which this change does not touch.
+
+Release 1.5: groups from enable slack, leaves sized to their load
+=================================================================
+
+Release 1.5 keeps one scripted level below each gate and changes two rules in ``flow/cts.tcl`` for power (``runs/power.rst``).
+
+- Groups are sized from each bank's enable slack on the placed database, with ideal clocks. A bank whose enable has 3 ns or more and none of whose registers lies on a port path takes groups of up to 32 registers, whose copy drives up to four leaf buffers. The other banks keep groups of 16 within 150 um, among them every bank that the stall holds, whose enables have 1.4 to 2.7 ns. 46 banks took the larger groups, mostly the FIFO storage and the operand and capture slots.
+- The status flag bank (``u_status.u_flag_gate``, with ``irq`` and ``st_overflow``) stays one group under the original gate instance, and the stage stops if it cannot.
+- Each leaf buffer is ``sg13g2_buf_2``, ``_4`` or ``_8`` by its estimated load (register clock pins and 0.2 fF/um of half perimeter), at most 10 fF and 24 fF for the two smaller sizes.
+
+The span stayed at 150 um. On R10's placed database we tried the larger groups within 300 um (copies driving up to eight leaves) and within 225 um. They removed 270 and 111 copies, but put up to 0.3 ns more latency under the output FIFO entries and the input FIFO's read data, and the core arrivals at the tree stage then ended at 2.61 ns against 2.51 ns, which would have widened the arrival spread that sign-off reports as ``clock_skew_ns``. Within 150 um the FIFO storage, whose 32 registers an entry spread further than that, merged almost no groups, so the copies did not fall.
+
+The table compares R10's final database with trial T2's, which the release run rebuilds. Rows marked sign-off come from sign-off's report (T2: ``signoff run --only power,clocks,slack,goals,electrical``), the rest from ``make clock-table`` on the final database with the flow's slow extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (R10)
+     - Release 1.5 (T2)
+   * - clock gates and copies, ``clk_core``
+     - 97 and 480
+     - 97 and 481
+   * - clock gates and copies, ``clk_fab``
+     - 20 and 188
+     - 20 and 205
+   * - leaf buffers
+     - 861 ``sg13g2_buf_8``
+     - 596 ``_8``, 202 ``_4``, 79 ``_2`` (877)
+   * - clock wire
+     - 139,402 um
+     - 141,272 um
+   * - clock power (sign-off)
+     - 12.116 mW
+     - 11.773 mW
+   * - insertion at the slow corner, mean (sign-off)
+     - 2.011 ns
+     - 2.011 ns
+   * - insertion at the slow corner, largest core register
+     - 2.372 ns
+     - 2.379 ns
+   * - skew, spread of core register arrivals (sign-off)
+     - 0.359 ns
+     - 0.393 ns
+   * - port skew (sign-off, largest of both clocks)
+     - 0.154 ns
+     - 0.182 ns
+   * - largest clock slew at a register, typical corner (sign-off)
+     - 60.1 ps
+     - 64.9 ps
+   * - SRAM clock lead over its capture registers, smallest
+     - 0.224 ns
+     - 0.212 ns
+   * - worst gate enable slack, slow corner
+     - +0.289 ns
+     - +0.289 ns
+
+Three figures came out above release 1.4's, although every sign-off bar passes (skew of port registers at most 0.5 and 0.6 ns, slew at most 150 ps):
+
+- The spread of core arrivals grew by 34 ps. The latest core registers are the accumulator ``accumulator[0]`` under full ``sg13g2_buf_8`` leaves (2.379 ns on the flow's extraction), and the earliest a one-register ``sg13g2_buf_2`` leaf of the address unit (1.983 ns), 9 ps ahead of the next. Most of the growth is therefore in the tree above the gates on the new placement, not in the leaf sizes.
+- The fabric port skew grew from 0.140 to 0.182 ns. Its earliest port register is now an input FIFO entry bit, ``u_input_fifo.g_entry[7].word[18]``, alone on an ``sg13g2_buf_2`` leaf (1.576 ns against a mean of 1.758 ns). Single-register leaves of the smaller size run ahead of the full leaves, so this one follows from the leaf sizing.
+- The largest clock slew moved from ``u_sequencer.a_valid`` (60.1 ps) to ``u_sequencer.program_current`` (64.9 ps), the new flag of the fetch hold, which has no gate and sits on a cluster of the root tree (``sg13g2_buf_16`` with five registers).
+
+These stay as open items of release 1.5. A later base can keep single-register leaves at the larger size and bound the leaf delay, not only its load.

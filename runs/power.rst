@@ -199,3 +199,95 @@ We set each measure of release 1.5 against P1's rows before building it. The pla
 - **Sizing down at global route.** Repair buffers and upsized cells off the critical paths are 2.244 mW of buffers alone. We expect 0.2 to 0.4 mW.
 
 Together these give about 7.4 mW against the 5.4 mW asked, almost all of it from the hold. The breakdown also shows two rows that none of the measures touches. The core root tree is 6.002 mW in 223 cells, nearly all ``sg13g2_buf_16``, because the tree builder was given ``sg13g2_buf_16`` as its root buffer and sizes its cluster buffers from the same list. Smaller cluster buffers would change insertion delay, skew and the SRAM clocks' lead, which release 1.5 keeps, so it is left for a later release. The register clock pins (5.926 mW) follow from the number of registers and the activity of their gates.
+
+Release 1.5 breakdown (run P2)
+==============================
+
+Run P2 is ``make power-breakdown`` on the sign-off folder of trial T2 (``signoff run --only power,clocks,slack,goals,electrical`` on T2's final database, commit 8d0c9ff), whose base the release run rebuilds from the same flow content. Its total is sign-off's figure to the last digit:
+
+::
+
+   sign-off power/instances.tsv sum: 28.997 mW, difference +0.0000 mW
+   sign-off report.json power_mw: 28.997 mW, difference +0.0000 mW
+     in sign-off's clock group: 11.773 mW here, report.json 11.773 mW
+     in sign-off's macro group: 2.709 mW here, report.json 2.709 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Release 1.4 (P1, mW)
+     - Release 1.5 (P2, mW)
+     - Change (mW)
+   * - ``u_prog_ram.u_macro``
+     - 6.341
+     - 0.045
+     - -6.296
+   * - ``clk_core`` register clock pins
+     - 5.926
+     - 5.625
+     - -0.301
+   * - ``clk_core`` leaf buffers
+     - 3.074 (651 ``sg13g2_buf_8``)
+     - 2.604 (477 ``_8``, 130 ``_4``, 43 ``_2``)
+     - -0.470
+   * - ``clk_core`` gate copies and gates
+     - 1.961 (480 and 97)
+     - 1.861 (481 and 97)
+     - -0.100
+   * - ``clk_core`` root tree
+     - 6.002 (223 cells)
+     - 6.133 (229 cells)
+     - +0.131
+   * - ``clk_fab`` network and clock pins
+     - 1.162
+     - 1.258
+     - +0.096
+   * - other SRAMs
+     - 2.664
+     - 2.664
+     - 0.000
+   * - logic by unit
+     - 6.401
+     - 6.466
+     - +0.065
+   * - repair, hold and port buffers
+     - 2.271
+     - 2.341
+     - +0.070
+   * - Total
+     - 35.801
+     - 28.997
+     - -6.804 (-19.0%)
+
+The operation register's bank (``u_sequencer.u_operation_gate``) fell from 0.590 to 0.045 mW, which is most of the fall in the register clock pins and a part of the fall in the leaf buffers.
+
+Measured against expected
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Expected (mW)
+     - Measured (mW)
+   * - fetch hold: program SRAM
+     - 6.3
+     - 6.30
+   * - fetch hold: operation register's bank
+     - 0.5
+     - 0.55
+   * - leaf buffers sized to their load (core, less the operation bank's share)
+     - 0.3 to 0.4
+     - 0.30
+   * - fewer gate copies
+     - under 0.1
+     - 0.08 (481 core copies against 480, the fall is in the copies' load)
+   * - sizing down at global route
+     - 0.2 to 0.4
+     - none seen: logic and buffers rose by 0.14
+   * - root trees, new placement
+     - not estimated
+     - +0.23
+
+The hold gives the whole saving that was expected of it. The workload's program SRAM reads fell from 5,462 to 254 (``make check-fetch-hold`` harness, above), and sign-off's figure for the macro from 6.341 to 0.045 mW. The leaf buffers met their estimate. The power recovery at global route sized 776 cells down and left 165 slew and 47 capacitance violations, which ``repair_design`` then mended with 165 buffers, and the ECO rounds sized some cells up again, so no saving in the logic rows can be shown against release 1.4. The logic rows also moved with the new placement, which makes a saving of that size hard to separate. The root trees grew by six core and nine fabric buffers on the new placement.
