@@ -25,7 +25,7 @@ key = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
 TOOLS_KEY := $(shell { yosys -V; openroad -version; echo $(FLOW_HOME) $(PDK_ROOT); } 2>&1 | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call key,$(TOOLS_KEY),design.json $(RTL_FILES) flow/config.mk)
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),constraints/kauai_dsp_func.sdc flow/load.tcl flow/floorplan.tcl flow/pins.tcl)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),constraints/kauai_dsp_func.sdc flow/load.tcl flow/floorplan.tcl flow/pins.tcl runs/abstract_release_1_4.txt)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl)
 SLICES_KEY := $(call key,$(PDN_KEY),flow/slices.tcl)

@@ -7,9 +7,9 @@ read_design $build_dir/3_1_slices.odb
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
 # FIRST PLACEMENT
-# Cells are placed once with the pins where the floorplan put them. The pins
-# then move to their nearest cells inside their regions, and the scan chains
-# are stitched on this placement before the final one.
+# Cells are placed once with the pins where release 1.4 put them
+# (flow/pins.tcl), and the scan chains are stitched on this placement before
+# the final one.
 global_placement -skip_io -density 0.60
 source flow/pins.tcl
 
