@@ -302,6 +302,24 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 0
      - 30,824 placed cells (29,816 without spares), 515,328 um2, 62.9%
+   * - T1
+     - release 1.5 trial at 03cb01f: fetch hold, clock groups from enable slack, leaves sized to their load, power recovery at global route
+     - stopped in detailed routing once T2 was started; its global route showed the power recovery's slew misses (up to 1.8 ns at SRAM pins)
+     - +0.152 ns after recovery (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 686 core and fabric gate copies, leaf buffers 79 ``_2``, 202 ``_4``, 596 ``_8``
+   * - T2
+     - T1 with slew and capacitance repaired after the recovery (e8c9a7e, then ECO 1's findings and the second ECO round's GRT-0703 handling, 8d0c9ff)
+     - whole base flow, ECO 1 with GDS and views, sign-off ``--only power,clocks,slack,goals,electrical`` and ``--record --only`` of the figure groups at both levels; ``make abstract-compare`` failed (87 of 106 pins moved)
+     - +0.273 ns (sign-off)
+     - 0
+     - +0.056 ns
+     - 0
+     - not run
+     - 28.997 mW; 92,421 instances; ECO 1 GO (+0.223 ns projected)
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
