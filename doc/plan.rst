@@ -145,6 +145,8 @@ The two clocks are asynchronous. Every crossing is either a Gray-coded FIFO poin
 
 The core clock enters at the west edge and runs along the channel on a trunk with double width and double spacing. SRAM clock pins are tapped no later than their capture registers. Leaf clusters hold eight sinks at most, because the kit's Liberty allows a fanout of eight. Clock gates are the kit's ``sg13g2_slgcp_1``, with ``scan_en`` as test enable.
 
+Below each gate one level is built by script. A gate's registers are split into groups, each with its own copy of the gate, and each copy drives one leaf buffer per eight registers or fewer. Groups hold 16 registers within 150 um, or 32 within 150 um for a bank whose enable has 3 ns of slack on the placed design and no port register. The status flag bank stays one group under one gate instance for ECO 1. Each leaf buffer is ``sg13g2_buf_2``, ``_4`` or ``_8`` by its load (``runs/clock_tree_gates.rst``).
+
 Resets
 ======
 
@@ -161,6 +163,7 @@ The outline is long and narrow, about 3:1, and sized for 53% utilization (synthe
 - The data banks stand along the south edge with their pins facing north, two on each side of a gap at the middle that holds the input FIFO and the ``in_*`` pins.
 - The datapath fills the channel between the rows. The multiplier and accumulators sit at the middle under the coefficient banks, the address unit and bank steering beside them toward the west, the store unit toward the east, and the output FIFO and the ``out_*`` pins in the free stretch of the north edge east of the coefficient banks.
 - Clocks, resets and scan pins are on the west edge, status and ``irq`` on the east edge.
+- From release 1.5 every signal pin keeps the layer and rectangle of release 1.4's abstract, because the chip has placed that block. ``flow/pins.tcl`` places them from ``runs/abstract_release_1_4.txt``, and ``make abstract-compare`` holds both LEFs of each release to it.
 - Macros have halos for the capture registers and the hold buffers on their inputs, and soft blockages keep the channel mouths open.
 - The accumulators, the multiplier pipeline registers and the pointer registers are placed by script in bit order, in columns lined up with the data pins of the SRAM that they exchange data with, and fixed before global placement. Alternate bits take alternate rows because a scan flip-flop is wider than the pin pitch. Each must lie within 5 um of its slot after detailed placement.
 
