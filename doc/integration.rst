@@ -389,7 +389,7 @@ No ``ANTENNAPARTIALMETALAREA`` is given, so the chip's router counts only its ow
 Scan
 ====
 
-Full scan has eight chains. No chain crosses a clock domain, and the chains of each domain differ in length by at most one flip-flop. The longest chain sets the shift time, 504 cycles at 40 ns.
+Full scan has eight chains. No chain crosses a clock domain, and the chains of each domain differ in length by at most one flip-flop. The longest chain sets the shift time, 505 cycles at 40 ns in release 1.5 (504 in release 1.4), since the fetch hold adds two core flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +397,12 @@ Full scan has eight chains. No chain crosses a clock domain, and the chains of e
    * - Chains
      - Clock
      - Flip-flops each
-   * - 0 to 5
+   * - 0, 1, 3, 4
      - ``clk_core``
      - 504
+   * - 2, 5
+     - ``clk_core``
+     - 505 (504 in release 1.4)
    * - 6
      - ``clk_fab``
      - 313

@@ -179,7 +179,7 @@ The specification allows a static drop of 3% on each rail. The drop inside this 
 Test
 ====
 
-Full scan uses eight chains, and no chain crosses a clock domain, because a chain that did would shift across an asynchronous boundary. The frozen RTL has 3,651 flip-flops, 3,024 on ``clk_core`` and 627 on ``clk_fab``, so the chains are split by domain: six core chains of 504 flip-flops (chains 0 to 5) and two fabric chains of 313 and 314 (chains 6 and 7). Within a domain the chains differ in length by at most one flip-flop.
+Full scan uses eight chains, and no chain crosses a clock domain, because a chain that did would shift across an asynchronous boundary. The frozen RTL has 3,651 flip-flops, 3,024 on ``clk_core`` and 627 on ``clk_fab``, so the chains are split by domain: six core chains of 504 flip-flops (chains 0 to 5) and two fabric chains of 313 and 314 (chains 6 and 7). Within a domain the chains differ in length by at most one flip-flop. Release 1.5's fetch hold adds two core flip-flops, so chains 2 and 5 hold 505.
 
 The longest chain sets the shift time. Six and two chains give a longest chain of 504, where seven and one would give 627 and five and three 605. At the 40 ns shift period a pattern therefore takes 504 shift cycles, about 20 us, to load.
 
