@@ -1,3 +1,3 @@
 # Written by make base-cells (scripts/base_cells.tcl) from the base's final database.
-instances 92421
-sha256 de92b8d42b903ae473c3adba5308b727710ccd34cfd4ac4fb54469b5a0042ca0
+instances 91470
+sha256 f669804fac2c69631f38ccaaaa9381542c1237fadfc0bbd3f224b4a6b6879729
