@@ -319,6 +319,62 @@ while {1} {
     spare_cluster $x $y
     incr reach_clusters
 }
+# Status flag cluster
+# A metal change to irq or the flags, ECO 1 among them, needs a spare gate
+# next to the flag registers. On trial T3 the nearest or2 stood 108 um from
+# them, ECO 1's three new wires came to 305 um and its go/no-go stopped, so
+# when no cluster lies within 40 um of the flags' centre, one is placed at
+# the nearest free place to it.
+set flag_x 0
+set flag_y 0
+set flags 0
+foreach register $registers {
+    lassign $register register_x register_y name
+    if {![regexp {^u_status\.(irq|st_overflow|st_error)\$} $name]} continue
+    incr flag_x $register_x
+    incr flag_y $register_y
+    incr flags
+}
+if {$flags < 3} {
+    error "spare cells: $flags status flag registers found"
+}
+set flag_x [expr {$flag_x / $flags}]
+set flag_y [expr {$flag_y / $flags}]
+set flag_reach [ord::microns_to_dbu 40.0]
+set nearest -1
+foreach box $cluster_boxes {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {max(0, $x0 - $flag_x, $flag_x - $x1) + max(0, $y0 - $flag_y, $flag_y - $y1)}]
+    if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+    }
+}
+if {$nearest > $flag_reach} {
+    set candidates {}
+    foreach y $row_heights {
+        set dy [expr {abs($y + $row_height - $flag_y)}]
+        if {$dy > $spare_reach} continue
+        for {set x [expr {[$core xMin] + (($flag_x - $spare_reach - [$core xMin]) / $site_width) * $site_width}]} \
+                {$x <= $flag_x + $spare_reach} {incr x $site_width} {
+            lappend candidates [list [expr {abs($x + $spare_width / 2 - $flag_x) + $dy}] $x $y]
+        }
+    }
+    set found 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance x y
+        if {[spare_fits $x $y]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        error "spare cells: no free place near the status flag registers"
+    }
+    puts [format "spare cells: the status flags were %.2f um from the nearest cluster, a cluster goes %.2f um from them" \
+        [ord::dbu_to_microns $nearest] [ord::dbu_to_microns $distance]]
+    spare_cluster $x $y
+}
+
 set spares [lmap inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     set inst
