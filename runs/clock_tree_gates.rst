@@ -125,4 +125,6 @@ Three figures came out above release 1.4's, although every sign-off bar passes (
 - The fabric port skew grew from 0.140 to 0.182 ns. Its earliest port register is now an input FIFO entry bit, ``u_input_fifo.g_entry[7].word[18]``, alone on an ``sg13g2_buf_2`` leaf (1.576 ns against a mean of 1.758 ns). Single-register leaves of the smaller size run ahead of the full leaves, so this one follows from the leaf sizing.
 - The largest clock slew moved from ``u_sequencer.a_valid`` (60.1 ps) to ``u_sequencer.program_current`` (64.9 ps), the new flag of the fetch hold, which has no gate and sits on a cluster of the root tree (``sg13g2_buf_16`` with five registers).
 
-These stay as open items of release 1.5. A later base can keep single-register leaves at the larger size and bound the leaf delay, not only its load.
+Trial T3, with release 1.4's pins, read by the same table: 97 and 499 core gates and copies, 20 and 189 fabric, leaf buffers 606 ``_8``, 216 ``_4`` and 60 ``_2``, 141,816 um of clock wire, 11.721 mW of clock power, a mean insertion of 2.003 ns and an arrival spread of 0.387 ns by sign-off, port skew 0.169 ns, the smallest SRAM lead 0.200 ns (``u_coef_ram1``) and the worst gate enable slack +0.420 ns. Its largest clock slew, 77.9 ps, is again at ``u_sequencer.program_current``, on a cluster of the root tree.
+
+These stay as open items of release 1.5. A later base can keep single-register leaves at the larger size, bound the leaf delay rather than only its load, and give the fetch hold's two flags a gate or a cluster of their own.

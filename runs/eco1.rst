@@ -430,6 +430,43 @@ These equal run F6 (``fill_margin.rst``), which ran the same script on the same 
 
 Both targets, and ``make eco1-nets``, run in ``signoff-eco1``, so one ``make signoff`` still runs every check of ECO 1. A whole ``make signoff`` was not run with them.
 
+Release 1.5 bases
+=================
+
+ECO 1 is made again on release 1.5's base by the same script. Its go/no-go ran on each trial base.
+
+On T2 (commit 8d0c9ff) the cone proof first stopped without a result: the hierarchy step of ``scripts/eco1_cone.py`` dropped the Liberty model of every cell that the base netlist does not use, and the resynthesized netlist held one ``sg13g2_inv_16``. The script now reads the Liberty again after that step, and the proof passed. The go/no-go then gave GO:
+
+::
+
+   ECO1 GO clock gate: both registers are clocked by u_status.u_flag_gate.u_cell
+   ECO1 slack with fill: 1.030 ns at u_status.irq$_SDFF_PN0_/D
+   ECO1 slack with fill: 0.550 ns at u_status.st_overflow$_SDFF_PN0_/D
+   ECO1 spare: spare_30_or2, 94.6 um of Manhattan wire
+   ECO1 what-if, st_overflow path through spare_30_or2/B into irq: 0.327 ns estimated cost, 0.223 ns projected with fill (bar 0.05 ns)
+   ECO1 GO: every projected slack is above the bar
+   ECO1 nets for sign-off's count: 5 (build/eco1/eco1_nets.txt)
+
+T3 (commit bf7ff7b) has release 1.4's pins, and its placement moved the flag registers to x = 1,358 to 1,369 um, midway between the grid's clusters at 1,289 and 1,440 um. The go/no-go stopped:
+
+::
+
+   ECO1 slack with fill: 0.545 ns at u_status.irq$_SDFF_PN0_/D
+   ECO1 slack with fill: 0.688 ns at u_status.st_overflow$_SDFF_PN0_/D
+   ECO1 spare: spare_29_or2, 305.5 um of Manhattan wire
+   ECO1 what-if, old irq path through spare_29_or2/A: 0.502 ns estimated cost, 0.043 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path through spare_29_or2/B into irq: 0.495 ns estimated cost, 0.193 ns projected with fill (bar 0.05 ns)
+   ECO1 NO GO: the projected slack is under the bar
+
+This is the failure that DR14 and DR18 guard against, here from the spares' places rather than from sizing or grouping: the D cones were kept out of the power recovery, and the flag bank stayed under one gate. The spare grid gives every register a cluster within 164 um, but ECO 1 needs its or2 close to three pins at once. The flow now places a cluster at the flags' centre when no cluster lies within 40 um of it (``flow/global_place.tcl``, section Status flag cluster). On the placed database of the current flow that put ``spare_57`` 0.57 um from the flags' centre, which had been 82 um from the nearest cluster:
+
+::
+
+   spare cells: the status flags were 82.16 um from the nearest cluster, a cluster goes 0.57 um from them
+   spare cluster 57 at (1361.76, 415.80) um, 26 inputs tied
+
+Trial T4 builds the base with that cluster (commit 1a8b075). Its go/no-go had not run when this record was written.
+
 Checks seen to fail
 ===================
 

@@ -291,3 +291,8 @@ Measured against expected
      - +0.23
 
 The hold gives the whole saving that was expected of it. The workload's program SRAM reads fell from 5,462 to 254 (``make check-fetch-hold`` harness, above), and sign-off's figure for the macro from 6.341 to 0.045 mW. The leaf buffers met their estimate. The power recovery at global route sized 776 cells down and left 165 slew and 47 capacitance violations, which ``repair_design`` then mended with 165 buffers, and the ECO rounds sized some cells up again, so no saving in the logic rows can be shown against release 1.4. The logic rows also moved with the new placement, which makes a saving of that size hard to separate. The root trees grew by six core and nine fabric buffers on the new placement.
+
+Trial T3 (run P3)
+-----------------
+
+T3 rebuilt the base with release 1.4's pins (commit bf7ff7b), which moved the placement. ``make power-breakdown`` on its whole sign-off run (``--record`` of the base) gave 28.528 mW, equal to the sum of sign-off's instance table. The program SRAM (0.045 mW), the clock rows (16.307 mW core, 1.122 mW fabric) and the logic by unit (6.394 mW) stayed within 0.1 mW of T2's, and the repair buffers fell from 2.323 mW on T2 to 1.971 mW (2.244 mW in P1). The 0.47 mW between the trials comes mostly from those buffers and the fabric root tree (0.863 against 0.985 mW), both of which follow the placement, so P3 does not settle what the power recovery itself saves.

@@ -539,3 +539,43 @@ R10b and R10c: ``signoff run signoff/kauai_dsp.toml --record --out build/signoff
    SIGNOFF PASS kauai_dsp_eco1: 31 passed; not applicable: rebuilt, levels, record
 
 Each clone's ``runs/signoff.csv`` came out byte for byte equal to the committed file, whose rows run S5 had written from the same base (commit 788d3d4, ``eco1.rst``): every flow stage repeats exactly at 8 threads, as the base cell sum had shown. The committed record is therefore also R10's, and ``record`` of ``make signoff`` compared R10 with it and passed 16 of 16 at both levels.
+
+Release 1.5 trials
+==================
+
+Release 1.5 has no release run yet. Its trials read as follows.
+
+T2 (commit 8d0c9ff, build folder of its own) ran the whole base flow, ECO 1 with GDS and views, ``signoff run --only power,clocks,slack,goals,electrical`` and ``--record --only`` of the figure groups at both levels. Every item that ran passed, apart from the goals whose figures come from groups that ``--only`` left out:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 78 s
+   PASS  slack        30 of 30 items passed, 78 s
+   PASS  power        4 of 4 items passed, 142 s
+   PASS  clocks       16 of 16 items passed, 158 s
+   figures: power_mw=28.997 period_ns=8.333 setup_slack_ns=0.27289 hold_slack_ns=0.055977
+
+Its base then failed ``make abstract-compare``: 87 of the 106 signal pins had moved, because ``place_pins`` places them on the first placement of the new netlist.
+
+T3 (commit bf7ff7b) placed the pins from release 1.4's abstract and rebuilt the base. ECO 1 stopped at its go/no-go (``eco1.rst``), so T3 has no ECO 1. On the base, ``signoff run signoff/kauai_dsp.toml --record`` ran the whole sign-off from a second clone, and the own checks of ``signoff-base`` ran on the same build (the views check was left out, since the views target stops on ECO 1):
+
+::
+
+   PASS  drc          3 of 3 items passed, 2697 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 29 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_fir128_cycles_per_output=130 synth_cells=24581 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.0735e+05 wire_length_um=2.1763e+06 power_mw=28.528 period_ns=8.333 setup_slack_ns=0.35516 hold_slack_ns=0.054266 timed_endpoints=17009 exceptions=16 excepted_endpoints=376 max_delays_ns=8
+   SIGNOFF PASS kauai_dsp: 30 passed; not applicable: frozen, rebuilt, levels, record
+   PASS size: 30633 cells, +2.1% against 30000
+   PASS scan: 8 chains (clk_core 504, 504, 505, 504, 504, 505; clk_fab 313, 314), 3653 of 3653 flip-flops
+   SCAN SHIFT PASS
+   XCHECK PASS
+   FILL TIMING func: setup 0.228 ns (slow) at u_datapath.u_address_unit.x_address[2]$_DFF_P_/D, hold 0.056 ns (fast) at u_status.st_halted$_SDFF_PN1_/SCD
+   BUFFER CHAINS: 0 delay-only chains, 0 buffers
+   abstract: build/views/kauai_dsp.lef matches release 1.4, 108 pins
+   spares: 3653 registers, the farthest 163.23 um (Manhattan) from cluster 56: u_sequencer.operation\[56\]$_DFF_P_
+
+The goals item holds the power goal (28.528 mW, at most 30.4) and the locked goals. The own checks not run on T3 were the views check and the density report. T3's record was written only in that clone's ``runs/signoff.csv`` and is not committed, because T3's base is not the one that release 1.5 will order.
+
+Against R10, on the base, setup at the slow corner went from +0.305 to +0.355 ns and with the fill from +0.231 to +0.228 ns, hold at the fast corner from +0.052 to +0.054 ns, placed cells from 30,824 to 30,633, cell area from 515,328 to 507,350 um2, wire length from 2,319,610 to 2,176,305 um, power from 35.80 to 28.53 mW and IR drop from 0.094% to 0.087%. The fill margin at 5% more wire capacitance fell from +0.038 to +0.002 ns (``make fill-margin`` on T3). Sign-off's arrival spread rose from 0.359 to 0.387 ns, the port skew from 0.154 to 0.169 ns and the largest clock slew from 60.1 to 77.9 ps, at ``u_sequencer.program_current`` (``clock_tree_gates.rst``).

@@ -320,7 +320,25 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - not run
      - 28.997 mW; 92,421 instances; ECO 1 GO (+0.223 ns projected)
+   * - T3
+     - T2 with the signal pins placed from release 1.4's abstract (bf7ff7b)
+     - whole base flow; ECO 1's go/no-go NO GO (old ``irq`` path +0.043 ns projected against 0.05 ns); whole sign-off of the base with ``--record`` from a second clone, and the base's own checks
+     - +0.355 ns (sign-off), +0.228 ns with fill
+     - 0
+     - +0.054 ns
+     - 0
+     - 0
+     - 28.528 mW, SIGNOFF PASS on the base; 30,633 placed cells; 91,470 instances; 106 pins equal to release 1.4's
+   * - T4
+     - T3 with a spare cluster at the status flags (1a8b075)
+     - whole base flow and ECO 1 started; in its ECO stage when this table was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 58 clusters, 1,044 spare cells on the placed database
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S5, R8, R10), ``signoff.rst`` also R8 to R10.
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S5, R8, R10), ``signoff.rst`` also R8 to R10, T2 and T3, ``power.rst`` (T2), ``eco1.rst`` (T2 to T4).

@@ -8,6 +8,8 @@ kauai-dsp is a binary32 multiply-accumulate tile for IHP SG13G2, hardened as one
 
 Release 1.4 is **signed off** at both of its levels: the base with spare cells (`kauai_dsp`) and ECO 1 on it in metal only (`kauai_dsp_eco1`), which also raises `irq` on saturation. Its release run R10 built both from an empty build folder with one `make signoff` of commit 50693c1 and gave SIGNOFF PASS on each, and every own check passed on both. The hand-off is ECO 1's view set, `build/views/eco1/`: a chip that orders release 1.4's base layers takes ECO 1 as its Metal1 to Metal3 masks. The figures below are ECO 1's from run R10 unless stated (`runs/signoff.rst`, `runs/eco1.rst`), and the base's are the same except where a row says otherwise.
 
+Release 1.5, the power recovery, is **not signed off**: its release run has not been made (section Release 1.5). Its trials met the power goal at 28.997 mW (T2) and 28.528 mW (T3) against 30.4 mW, and the power row below gives both releases.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup | 8.333 ns at the slow corner with OCV | +0.305 ns by sign-off's extraction at both levels; +0.231 ns with the fill as grounded metal | R10, `make fill-timing` |
@@ -19,7 +21,7 @@ Release 1.4 is **signed off** at both of its levels: the base with spare cells (
 | Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 62.9% utilization | R10 |
 | Macros | seven SRAMs | seven, 628,422 um2 | R10 |
 | Static IR drop | 3% a rail | 0.094% (1.13 mV), fed over the TopMetal1 pins; an estimate, since it rests on the power figure below | R10 |
-| Power | | 35.80 mW (12.12 mW clock, 9.01 mW SRAMs) on the FIR workload at the typical corner; an estimate, since the SRAMs' share rests on their Liberty models and glitches are left out | R10 |
+| Power | release 1.5: at most 30.4 mW on the FIR workload, 15% under release 1.4 (sign-off goal) | release 1.4: 35.80 mW (12.12 mW clock, 9.01 mW SRAMs); release 1.5 trial T2: 28.997 mW (11.77 mW clock, 2.71 mW SRAMs), T3: 28.528 mW (11.72 mW clock); at the typical corner, an estimate, since the SRAMs' share rests on their Liberty models and glitch power is left out | R10, T2, T3 (`runs/power.rst`) |
 | DRC, LVS, antennas | clean | clean at both levels with the fill, with the kit's main and extra rules; the SRAMs enter as black boxes, by their abstracts | R10 |
 | Spare cells | the plan's clusters on a 150 um grid | 56 clusters, 1,008 cells, fixed, tied low; every register within 257 um (Manhattan) of a cluster | R10, `make spares` |
 | ECO 1 in metal only | frozen base, upper layers held | no cell added, removed, moved or resized; 5 nets rerouted (bound 5); Metal4 to TopMetal1 and their vias unchanged | R10, `frozen` of `kauai_dsp_eco1` |
@@ -33,6 +35,29 @@ Release 1.4 is **signed off** at both of its levels: the base with spare cells (
 | Margin for the chip's TopMetal2 | none given | setup holds with 5% more wire capacitance above the block's fill (+0.038 ns) and fails at 10% (-0.201 ns); hold +0.059 ns or better | F6 on R10's ECO 1 database, `scripts/fill_margin.tcl` (`runs/fill_margin.rst`) |
 
 Release 1.0 missed the size target with 33,497 cells (+11.7%). 4,525 of them were tie cells, one for every tied pin, because every flip-flop of the kit has a reset pin. The flow now shares one tie cell among at most eight nearby pins (`runs/tie_cells.rst`). No logic was added or removed to reach a size.
+
+## Release 1.5
+
+Release 1.5 recovers power on a new base and makes ECO 1 again on it (see the plan, section Fetch hold, and the review rows DR14 to DR18). Its goal is at most 30.4 mW on the FIR workload, 15% under release 1.4's 35.80 mW, with every other target, limit and margin of release 1.4 kept. The goal stands as a `[[goal]]` on `power_mw` in `signoff/kauai_dsp_common.toml`, which both levels include. Sign-off's power figure leaves glitch power out, as it did for release 1.4.
+
+**Release 1.5 is not signed off, and its release run has not been made.** Three trials built the new base, and each found a fault that the next fixed:
+
+- T2 met the power goal (28.997 mW by sign-off, setup +0.273 ns, hold +0.056 ns, every `clocks` item passing), but `make abstract-compare` failed: `place_pins` on the new netlist had moved 87 of the 106 signal pins. The flow now places every signal pin on release 1.4's rectangle (`flow/pins.tcl`).
+- T3 rebuilt the base with release 1.4's pins. The base's whole sign-off gave SIGNOFF PASS (30 passed, the power goal and the fault `fetch_hold_off` among them: 28.528 mW, setup +0.355 ns, hold +0.054 ns, IR drop 0.087%), and its own checks pass, `abstract-compare` among them (108 pins equal release 1.4's), apart from the views check, which was not run since the views target stops on ECO 1. ECO 1's go/no-go then stopped: the nearest spare or2 stood 108 um from the flag registers, the three new wires came to 305 um, and the old `irq` path was projected at +0.043 ns against the 0.05 ns bar. The flow now puts a spare cluster at the flag registers when none lies within 40 um of them.
+- T4 builds that base from commit 1a8b075. It had reached its ECO stage, with no result yet, when this was written (`runs/table.rst`).
+
+The committed base cell sum (`eco/base_cells.sha256`) is T3's, so it does not match the current flow, whose base has one more spare cluster, and it must be written again from that base before the release run.. The release run needs, in this order: a base built by the current flow with ECO 1's go/no-go passing, its cell sum committed, `signoff run --record` of both levels on it so that `runs/signoff.csv` holds its figures (the committed record is still release 1.4's), and then one `make signoff` of that commit in a clean clone.
+
+What changed, each measure from the power breakdown of release 1.4 (`runs/power.rst`):
+
+- Fetch hold (RTL, sequencer only, commit b5bfefb): the program SRAM stays disabled and the operation register's gate closed at loop-backs of a one-operation loop onto the word that the register already holds. The workload's program SRAM reads fell from 5,462 to 254, and the macro's power from 6.34 to 0.05 mW (T2). The locked bench runs unchanged and passes. `make check-fetch-hold` counts reads in 26 scenarios, and the sign-off fault `fetch_hold_off` is caught by it.
+- Clock level below the gates: groups sized from each bank's enable slack, and each leaf buffer sized to its load (0.30 mW). A wider span would have removed more gate copies but widened the arrival spread, so the copies did not fall (`runs/clock_tree_gates.rst`).
+- Power recovery at global route, before detailed routing, with the cells of the `st_overflow` and `irq` D cones kept out and slew and capacitance repaired after it. It showed no net saving.
+- Spare clusters added where a register lay over 200 um from the grid's clusters (every register now within 164 um), and at the status flags.
+- ECO 1: the go/no-go's wire estimate at sign-off's scaling with a measured detour, the net list behind `nets_rerouted` (the four routed nets and the fill), and its own D-pin and fill-margin targets (`runs/eco1.rst`). The cone proof reads the cell models again for cells that only the resynthesized netlist has, which stopped it on T2.
+- The base's second ECO round keeps its moves when the repair stops on GRT-0703, as it did on T2.
+
+Open against the targets that release 1.5 keeps (`runs/clock_tree_gates.rst`): sign-off's arrival spread (`clock_skew_ns`) rose from 0.359 ns to 0.393 ns (T2) and 0.387 ns (T3), the port skew from 0.154 ns to 0.182 and 0.169 ns, and the largest clock slew from 60.1 ps to 64.9 and 77.9 ps, the last at the fetch hold's own register `u_sequencer.program_current`, which has no gate and hangs on a cluster of the root tree. All are within sign-off's bars but above release 1.4's. The fill margin holds at 5% more wire capacitance by +0.002 ns (T3) against release 1.4's +0.038 ns.
 
 ## Release 1.4
 
@@ -70,9 +95,11 @@ Since then `rtl/` has changed once, at commit b5bfefb for release 1.5, in `rtl/k
 
 ## Status
 
-Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, fill, the ECO stage and GDS, the hand-off views with their read-back, the netlist checks of scan shift and four-state reset, and the size target. Setup closed through two changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`). The size closed by sharing tie cells (`runs/tie_cells.rst`). Release 1.3 added the block's own fill, timed with it (`runs/fill.rst`), cut delay-only buffer chains at their cause in the setup repair (`runs/buffer_chains.rst`), and fixed one cell at each input with its antenna figures in the LEF (`runs/antenna_lef.rst`). Release 1.4 added spare cells and ECO 1 in metal only (`runs/eco1.rst`).
+Closed: the specification and plan with the review table, the reference model, the RTL at full size, the testbench with coverage and mutants, constraints of both modes, the flow from synthesis through clock trees, routing, fill, the ECO stage and GDS, the hand-off views with their read-back, the netlist checks of scan shift and four-state reset, and the size target. Setup closed through two changes, each recorded in `runs/`: repair at global route with wire capacitances fitted to the extraction (`runs/wire_parasitics.rst`, `runs/correlation.rst`), and the ECO stage in the hand-off chain, which repairs against the extraction and routes the clock trunk again whole (`runs/eco.rst`). The size closed by sharing tie cells (`runs/tie_cells.rst`). Release 1.3 added the block's own fill, timed with it (`runs/fill.rst`), cut delay-only buffer chains at their cause in the setup repair (`runs/buffer_chains.rst`), and fixed one cell at each input with its antenna figures in the LEF (`runs/antenna_lef.rst`). Release 1.4 added spare cells and ECO 1 in metal only (`runs/eco1.rst`). Release 1.5's power measures are built and tried, but not yet signed off.
 
 Open at release 1.4: nothing in `signoff/pending`. Release run R10 passed sign-off and every own check at both levels.
+
+Open at release 1.5 (section Release 1.5): the release run, which needs a base built by the current flow with ECO 1's go/no-go passing, its cell sum and its record first; the arrival spread, port skew and clock slew above release 1.4's on the trials; and the fill margin at 5% more wire capacitance down to +0.002 ns. Nothing is in `signoff/pending`: the power goal passed on T2 and T3, and no sign-off check failed on them.
 
 Limits of what was checked, as the sign-off command and our scripts report them:
 
