@@ -579,3 +579,5 @@ T3 (commit bf7ff7b) placed the pins from release 1.4's abstract and rebuilt the 
 The goals item holds the power goal (28.528 mW, at most 30.4) and the locked goals. The own checks not run on T3 were the views check and the density report. T3's record was written only in that clone's ``runs/signoff.csv`` and is not committed, because T3's base is not the one that release 1.5 will order.
 
 Against R10, on the base, setup at the slow corner went from +0.305 to +0.355 ns and with the fill from +0.231 to +0.228 ns, hold at the fast corner from +0.052 to +0.054 ns, placed cells from 30,824 to 30,633, cell area from 515,328 to 507,350 um2, wire length from 2,319,610 to 2,176,305 um, power from 35.80 to 28.53 mW and IR drop from 0.094% to 0.087%. The fill margin at 5% more wire capacitance fell from +0.038 to +0.002 ns (``make fill-margin`` on T3). Sign-off's arrival spread rose from 0.359 to 0.387 ns, the port skew from 0.154 to 0.169 ns and the largest clock slew from 60.1 to 77.9 ps, at ``u_sequencer.program_current`` (``clock_tree_gates.rst``).
+
+``runs/kauai_dsp_routed_t3.png`` is T3's base as ``make picture-routed`` drew it from T3's GDS, renamed so that the release picture stays release 1.4's. The macros, the channel and the pins stand as in release 1.4.
