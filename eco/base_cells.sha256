@@ -1,3 +1,3 @@
 # Written by make base-cells (scripts/base_cells.tcl) from the base's final database.
-instances 91470
-sha256 f669804fac2c69631f38ccaaaa9381542c1237fadfc0bbd3f224b4a6b6879729
+instances 91460
+sha256 e3e6e432ca928269b45234dcf099c53f7acfe7c810029f46144363dbe341ee2e

@@ -465,7 +465,18 @@ This is the failure that DR14 and DR18 guard against, here from the spares' plac
    spare cells: the status flags were 82.16 um from the nearest cluster, a cluster goes 0.57 um from them
    spare cluster 57 at (1361.76, 415.80) um, 26 inputs tied
 
-Trial T4 builds the base with that cluster (commit 1a8b075). Its go/no-go had not run when this record was written.
+Trial T4 built the base with that cluster (commit 1a8b075), and its go/no-go took the new cluster's or2:
+
+::
+
+   ECO1 slack with fill: 0.467 ns at u_status.irq$_SDFF_PN0_/D
+   ECO1 slack with fill: 0.686 ns at u_status.st_overflow$_SDFF_PN0_/D
+   ECO1 spare: spare_57_or2, 75.1 um of Manhattan wire
+   ECO1 what-if, old irq path through spare_57_or2/A: 0.166 ns estimated cost, 0.301 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path through spare_57_or2/B into irq: 0.222 ns estimated cost, 0.464 ns projected with fill (bar 0.05 ns)
+   ECO1 GO: every projected slack is above the bar
+
+ECO 1 was being routed when this record was written, so T4 has no figures after the route and no sign-off yet.
 
 Checks seen to fail
 ===================
