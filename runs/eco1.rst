@@ -476,7 +476,15 @@ Trial T4 built the base with that cluster (commit 1a8b075), and its go/no-go too
    ECO1 what-if, st_overflow path through spare_57_or2/B into irq: 0.222 ns estimated cost, 0.464 ns projected with fill (bar 0.05 ns)
    ECO1 GO: every projected slack is above the bar
 
-ECO 1 was being routed when this record was written, so T4 has no figures after the route and no sign-off yet.
+ECO 1 was then routed and extracted, and ``make eco1-pins`` on T4 read:
+
+::
+
+   ECO1 PINS eco1 irq D setup with fill 0.274 ns (slow) from u_sequencer.a_x[0]$_DFF_P_/Q
+   ECO1 PINS eco1 st_overflow D setup with fill 0.638 ns (slow) from u_datapath.u_accumulator.accumulator[0].exponent[2]$_DFF_P_/Q
+   PASS eco1 pins: build/eco1/pins/report.txt
+
+The worst path into ``irq`` now comes through the old ``irq`` cone and the or2's A pin, projected at +0.301 ns and routed at +0.274 ns, 0.027 ns under the projection and inside the 0.05 ns bar. ECO 1's own list again holds the four nets and the fill (10 base shapes gone, 3 new). No sign-off has run on T4.
 
 Checks seen to fail
 ===================

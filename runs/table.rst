@@ -331,7 +331,7 @@ area without fill, and utilization counts it with the macros over the core.
      - 28.528 mW, SIGNOFF PASS on the base; 30,633 placed cells; 91,470 instances; 106 pins equal to release 1.4's
    * - T4
      - T3 with a spare cluster at the status flags (1a8b075)
-     - whole base flow (+0.26 ns with fill at the last stage), base cell sum, ECO 1's go/no-go GO (``spare_57_or2``, +0.464 ns projected); ECO 1 routing and no sign-off when this table was written
+     - whole base flow (+0.26 ns with fill at the last stage), base cell sum, ECO 1's go/no-go GO (``spare_57_or2``, +0.464 ns projected); ECO 1 made, ``irq`` D +0.274 ns with fill after the route; no sign-off
      - 
      - 
      - 

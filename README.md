@@ -44,7 +44,7 @@ Release 1.5 recovers power on a new base and makes ECO 1 again on it (see the pl
 
 - T2 met the power goal (28.997 mW by sign-off, setup +0.273 ns, hold +0.056 ns, every `clocks` item passing), but `make abstract-compare` failed: `place_pins` on the new netlist had moved 87 of the 106 signal pins. The flow now places every signal pin on release 1.4's rectangle (`flow/pins.tcl`).
 - T3 rebuilt the base with release 1.4's pins. The base's whole sign-off gave SIGNOFF PASS (30 passed, the power goal and the fault `fetch_hold_off` among them: 28.528 mW, setup +0.355 ns, hold +0.054 ns, IR drop 0.087%), and its own checks pass, `abstract-compare` among them (108 pins equal release 1.4's), apart from the views check and the density report, which were not run on T3. ECO 1's go/no-go then stopped: the nearest spare or2 stood 108 um from the flag registers, the three new wires came to 305 um, and the old `irq` path was projected at +0.043 ns against the 0.05 ns bar. The flow now puts a spare cluster at the flag registers when none lies within 40 um of them.
-- T4 built that base from commit 1a8b075 (final database +0.26 ns with the fill as grounded metal). ECO 1's go/no-go gave GO on it: `spare_57_or2` of the flag cluster, 75.1 um of new wire, the new `irq` path projected at +0.464 ns and the old one at +0.301 ns. ECO 1 was routing, and no sign-off had run on T4, when this was written.
+- T4 built that base from commit 1a8b075 (final database +0.26 ns with the fill as grounded metal). ECO 1's go/no-go gave GO on it: `spare_57_or2` of the flag cluster, 75.1 um of new wire, the new `irq` path projected at +0.464 ns and the old one at +0.301 ns. ECO 1 was then made (five nets for sign-off's count, as listed), and `make eco1-pins` read +0.274 ns at the `irq` D pin and +0.638 ns at the `st_overflow` D pin with the fill, against +0.301 and +0.631 ns projected. No sign-off has run on T4.
 
 The committed base cell sum (`eco/base_cells.sha256`) is T4's (91,460 instances), the base of the current flow. The release run needs, in this order: `signoff run --record` of both levels on T4's base and its ECO 1 so that `runs/signoff.csv` holds its figures (the committed record is still release 1.4's), and then one `make signoff` of that commit in a clean clone.
 
