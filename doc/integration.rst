@@ -583,7 +583,7 @@ How a later metal ECO uses them: each cluster is named ``spare_NN_*`` with the c
 
 ECO 1 raises ``irq`` on ``st_overflow`` as well (see the interface specification, section ECO 1). It uses one spare ``sg13g2_or2_1`` and changes only Metal1 to Metal3, Via1 and Via2 and the fill on those layers. Cells, pins, the clock tree and every shape on Metal4, Metal5, TopMetal1 and their vias are those of the base, as sign-off's ``frozen`` check of ``kauai_dsp_eco1`` confirms. A chip that ordered release 1.4's base layers takes ECO 1 as new Metal1, Via1, Metal2, Via2 and Metal3 masks. The base's cells are summed in ``eco/base_cells.sha256``, and ECO 1 is only made on a base that matches it.
 
-At the ports ECO 1 changes only what ``irq`` does: it now also rises one cycle after ``st_overflow`` is set, and the clear packet and a core reset clear it as before. No port, pin, pin shape, clock or constraint changes. ``irq`` is still driven by the same register through the same output cell, so its timing arc in the views is that of the base up to the extraction of the rerouted Metal1 to Metal3 wires inside the block.
+At the ports ECO 1 changes only what ``irq`` does: it now also rises in the cycle in which ``st_overflow`` is set, and the clear packet and a core reset clear it as before. No port, pin, pin shape, clock or constraint changes. ``irq`` is still driven by the same register through the same output cell, so its timing arc in the views is that of the base up to the extraction of the rerouted Metal1 to Metal3 wires inside the block.
 
 Netlist checks
 ==============

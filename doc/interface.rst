@@ -21,12 +21,12 @@ Ports
      - in
      - 1
      -
-     - core clock, 120 MHz
+     - core clock, rated 120 MHz
    * - ``clk_fab``
      - in
      - 1
      -
-     - fabric clock, 50 MHz, asynchronous to ``clk_core``
+     - fabric clock, rated 50 MHz
    * - ``rst_core_n``
      - in
      - 1
@@ -116,21 +116,21 @@ Ports
      - out
      - 9
      - ``clk_core``
-     - address of the last issued operation
+     - address of the last issued operation (during a bank-conflict stall, the stalled one)
    * - ``irq``
      - out
      - 1
      - ``clk_core``
      - level interrupt, ``st_error`` or the signal flag
 
-Every output is driven by a register. Every input is taken into a register, except ``out_ready``, which drives the load enable of the ``out_valid`` and ``out_data`` registers directly. Status outputs change only at ``clk_core`` edges and may be sampled by a host through its own synchronizers.
+Either clock may run at any frequency up to its rated one, with no relation between them. Every output is driven by a register. Every input is taken into a register, except ``out_ready``, which drives the load enable of the ``out_valid`` and ``out_data`` registers directly, and they also load while ``out_valid`` is low. Status outputs change only at ``clk_core`` edges. The flags and ``irq`` may be sampled through a host's own synchronizers. ``st_pc`` is coherent only when captured on ``clk_core`` or while the sequencer is halted.
 
 Streams
 =======
 
 Both streams use valid/ready handshakes. A word is transferred at a ``clk_fab`` rising edge at which valid and ready are both high. ``in_valid`` may be raised or dropped at any edge, and ``in_tag`` and ``in_data`` only matter when ``in_valid`` is high. ``out_valid`` stays high with ``out_data`` unchanged until the word is taken. With ``out_ready`` held high, one word can leave at every ``clk_fab`` edge.
 
-Each stream has a 16-entry FIFO between the fabric and core clocks. ``in_ready`` is high exactly when the input FIFO has space and both of its sides are out of reset. Words are kept in order and none is lost or repeated.
+Each stream has a 16-entry FIFO between the fabric and core clocks. ``in_ready`` is high when the input stream has room for a word and both sides of its FIFO are out of reset. Words are kept in order and none is lost or repeated.
 
 Input words are taken from the head of the input FIFO in order, as follows.
 
@@ -181,7 +181,7 @@ Registers
      - 8
      - 16
      - 0
-     - length registers, 0 for linear addressing
+     - length registers, unsigned, 0 for linear addressing
    * - A0 to A3
      - 4
      - 40
@@ -280,7 +280,7 @@ An operation is 64 bits. Each of the four accesses has a 9-bit field: bit 0 enab
      - jump target, or the loop end address
    * - 51 to 43
      - Z
-     - store address. A memory store needs Z enabled, and an enabled Z is post-incremented even when store_op does not write memory.
+     - store address. A memory store needs Z enabled. Without Z the word is still converted and can set ``st_overflow``, but nothing is written. An enabled Z is post-incremented even when store_op does not write memory.
    * - 53 to 52
      - store_op
      - 0 none, 1 memory, 2 output stream, 3 both
@@ -314,7 +314,7 @@ One operation issues in each cycle unless the tile stalls, the sequencer waits f
    * - result written to memory (Z) or pushed into the output FIFO
      - t+8
 
-A cycle in which the tile stalls is not counted, because every stage holds. The results of a program depend only on the order of its operations, with one exception. A read issued within seven operations after a store to the same address may return the old or the new word, because a pause, a stall or a wait for a sample can fall between any two operations. Programs must never depend on that value. A read issued eight or more operations after the store returns the new word.
+A cycle in which the tile stalls is not counted, because every stage holds. The results of a program depend only on the order of its operations, with two exceptions. A read issued within seven operations after a store to the same address may return the old or the new word, because a pause, a stall or a wait for a sample can fall between any two operations. Programs must never depend on that value. A read issued eight or more operations after the store returns the new word. Likewise, when an S access writes an address within seven operations after a store to it, either word may stay.
 
 Stores and mac_op on the same accumulator are ordered by issue: a store sees the update of every operation issued before it and of no operation issued after it. When one operation has both a store and a mac_op on the same accumulator, the store reads the value from before that operation's own update. A load, add or subtract issued directly after another into the same accumulator uses its result.
 
@@ -326,7 +326,7 @@ The six banks (four data, two coefficient) each serve one access a cycle. The ac
 - X and Y of one operation on the same address are one read and cause no stall (a square).
 - A read of an address that Z or S writes in the same cycle returns the new word.
 - If Z and S write the same address, S is written last and stays.
-- Accesses to reserved addresses, and disabled accesses, use no bank.
+- Accesses to reserved addresses, disabled accesses and a Z whose store_op writes no memory use no bank.
 
 Stalls never change results. Every operand reaches the multiplier as read, whichever operations share a bank.
 
@@ -404,9 +404,9 @@ The sequencer fetches operations in address order from PC. Control operations ac
    * - signal
      - sets the signal flag, which raises ``irq``
 
-The other fields of a control operation act as in any operation. When a fetch reaches loop end with a loop count above zero, the next fetch is loop start and the count is decreased by one. Loop end must lie after the loop operation. A jump has priority over the loop: if the delay slot of a jump is the loop end, no loop-back takes place there and the count is not decreased. A loop operation replaces the state of any loop that is still running. A halt in the delay slot of a jump cancels the jump. PC wraps from 511 to 0, and so do the addresses of a program packet.
+The other fields of a control operation act as in any operation. When a fetch reaches loop end with a loop count above zero, the next fetch is loop start and the count is decreased by one. Loop end must lie after the loop operation. A jump has priority over the loop: if the delay slot of a jump is the loop end, no loop-back takes place there and the count is not decreased. A jump at the loop end takes the loop-back for its delay slot, and the count is decreased. A jump in the delay slot of a jump has its own delay slot, which is the first jump's target. A loop operation replaces the state of any loop that is still running. A loop operation sets the loop state as it issues, so the operation issued after it is the first compared with the new loop end, also in a delay slot or at the end of a running loop. A halt in the delay slot of a jump cancels the jump. PC wraps from 511 to 0, and so do the addresses of a program packet.
 
-An operation with an S access waits until a sample is at the head of the input FIFO. While it waits nothing issues, and the operations already issued go on, so a store already issued still reaches the output stream.
+An operation with an S access waits until a sample is at the head of the input FIFO and the stream-in access before it has been served, so an operation with an S access directly after another issues one cycle later. While it waits nothing issues, and the operations already issued go on, so a store already issued still reaches the output stream.
 
 From release 1.5 the program memory is left idle at the loop-backs of a loop whose body is one operation, since the operation register already holds that word. This saves power only. No port, pin, latency or result changes, and every operation issues in the same cycle as in release 1.4.
 
@@ -449,7 +449,7 @@ A packet is one header word (``in_tag`` = 1) followed by its payload words (``in
    * - 4
      - register
      - count words
-     - writes bits 15 to 0 of each word to registers from index address upwards: 0 to 31 P0 to P31, 32 to 39 I0 to I7, 40 to 47 L0 to L7, others ignored
+     - writes bits 15 to 0 of each word to registers from index address upwards: 0 to 31 P0 to P31, 32 to 39 I0 to I7, 40 to 47 L0 to L7, others ignored, and the index does not wrap
    * - 5
      - start
      - none
@@ -461,7 +461,7 @@ A packet is one header word (``in_tag`` = 1) followed by its payload words (``in
    * - 7
      - halt
      - none
-     - halts in place: the operations fetched but not issued are kept and a continue issues them next
+     - halts in place: the operations fetched but not issued (the next two, as far as they have been fetched) are kept and a continue issues them next
    * - 8
      - clear
      - none
@@ -519,7 +519,7 @@ Each reset must be held low for at least four cycles of the slower clock, with b
      - the core logic leaves reset at a ``clk_core`` edge
      - ``in_ready`` and ``out_valid`` stay low until both sides of their FIFO have left reset
 
-A core reset keeps every memory word, except at most the one word being written in the cycle at which reset takes effect. An operation whose S access is already issued when a fabric reset reaches the core side still takes the sample at the head. A word taken at the edge at which the fabric side enters reset is lost with the other FIFO contents. Each FIFO holds 16 words, and the output stream holds one more in its output register. Words in the FIFOs are lost by either reset, and a store that is pushed into the output FIFO shortly before the core side sees a fabric reset can be lost with them. No port accepts a transfer while the logic behind it is in reset.
+A core reset keeps every memory word, except at most the one word being written in the cycle at which reset takes effect. An operation whose S access is already issued when a fabric reset reaches the core side still takes the sample at the head. A word taken at the edge at which the fabric side enters reset is lost with the other FIFO contents. Each FIFO holds 16 words, and each stream holds one more, the output stream in its output register and the input stream in the register at the FIFO head. Words in the FIFOs are lost by either reset, and a store that is pushed into the output FIFO shortly before the core side sees a fabric reset can be lost with them. No port accepts a transfer while the logic behind it is in reset.
 
 ECO 1
 =====
