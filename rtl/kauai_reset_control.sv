@@ -78,10 +78,11 @@ module kauai_reset_control (
     .q   (done_fabric)
   );
 
-  // The ports reopen only on a rise of done seen after the core reset request has gone, so a
-  // done left over from an earlier reset cannot reopen them.
+  // The ports reopen on a rise of done seen after done was seen low with the ports closed.
+  // The low may come before or after the release, because the core can finish its reset
+  // before the fabric synchronizer has taken the release.
   always_ff @(posedge clk_fab) begin
-    armed <= closed & core_fabric_n & (armed | ~done_fabric);
+    armed <= closed & (armed | ~done_fabric);
     closed <= ~core_fabric_n | (closed & ~(armed & done_fabric));
   end
 
