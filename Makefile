@@ -110,6 +110,7 @@ ci:
 	$(MAKE) --no-print-directory eco1-source
 	signoff run signoff/kauai_dsp_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory check-fetch-hold
+	$(MAKE) --no-print-directory check-reset
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/kauai_dsp.toml --early $(BUILD)/3_4_global_place.odb
 
@@ -154,6 +155,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/eco1.mk
 include flow/hold.mk
+include flow/reset.mk
 include flow/power.mk
 include flow/abstract.mk
 include flow/clock_table.mk
