@@ -166,6 +166,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make picture-routed` | the routed layout picture from the hand-off GDS |
 | `make spares`, `make spares-check`, `make spares-placed` | the spare clusters of the base's final database and each register's distance to the nearest one, failing over 200 um, with the picture `runs/kauai_dsp_spares.png`; the distances alone; the same on the placed database |
 | `make check-fetch-hold` | the fetch hold bench: program SRAM reads in 26 one-operation loop scenarios against the plan's rule, with the outputs checked against the model |
+| `make check-reset` | the reset bench: core and fabric resets alone, released over the phases of both clocks at `clk_fab` 20 to 100 ns and `clk_core` 8.333 to 40 ns and with up to 8 ns between the two `rst_core_n` synchronizer inputs, each held to a bound on the reopening of `in_ready`, then a short program checked. It fails on the current RTL, where a core reset alone can leave `in_ready` low for good (109 of 401 core resets at `clk_fab` 40 ns, 11 of 400 at the rated clocks with 8 ns of skew) |
 | `make power-breakdown`, `make power-breakdown-faults` | the breakdown of sign-off's power figure by clock part, SRAM and unit, from a sign-off run folder (`POWER_RUN`); the fault runs give a missing and a mismatched activity file and must fail |
 | `make clock-table` | gates and copies, leaf buffers by size, clock wire, insertion, arrival spread, SRAM clock leads and the worst gate enable slack of a final database |
 | `make abstract-compare`, `make abstract-compare-faults` | the outline and pins of the base's and ECO 1's LEF against release 1.4's (`runs/abstract_release_1_4.txt`); the fault runs move and remove a pin and must fail |
