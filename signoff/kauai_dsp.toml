@@ -27,3 +27,12 @@ name = "fetch_hold_off"
 patch = "tests/faults/fetch_hold_off.patch"
 command = "make check-fetch-hold"
 says = "HOLD FAIL"
+
+# The fabric side armed only after its own synchronizer had taken the
+# release: a core reset alone then hangs the ports at some phases, which the
+# locked bench does not reach and the reset bench must.
+[[fault]]
+name = "reset_armed_after_release"
+patch = "tests/faults/reset_armed_after_release.patch"
+command = "make check-reset"
+says = "RESET FAIL"
