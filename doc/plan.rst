@@ -152,7 +152,7 @@ Resets
 
 Both resets are taken into each domain through a synchronizer of that domain, which asserts and releases at a clock edge, and every register uses a synchronous reset. Reset paths are therefore timed as ordinary data, and an SRAM access in flight completes or is cancelled whole. The reset must be held for at least four cycles of the slower clock, with both clocks running.
 
-A core reset is first seen by the fabric side, which closes ``in_ready`` and ``out_valid`` and empties its FIFO sides. The core logic enters reset only when the synchronized acknowledge of that arrives, so no word is accepted while the logic behind the port is in reset. A fabric reset closes the ports at its first synchronized edge, and the core side then reports the input FIFO empty and the output FIFO full until the fabric side has left reset. In ``scan_mode`` the synchronizers are bypassed, which makes reset controllable from its pin.
+A core reset is first seen by the fabric side, which closes ``in_ready`` and ``out_valid`` and empties its FIFO sides. The core logic enters reset only when the synchronized acknowledge of that arrives, so no word is accepted while the logic behind the port is in reset. The core raises done as its logic leaves reset, and the fabric side reopens its FIFO sides on a high done seen after it has seen done low with the ports closed. The low may be seen during the reset or after its release, because the core can leave reset before the fabric synchronizer of ``rst_core_n`` has taken the release. The reopening therefore does not depend on the order in which the fabric side's two synchronizers take the release and the acknowledge. Each FIFO's core side still follows its fabric side and its own reset, so a port opens only when both sides of its FIFO are out of reset. A fabric reset closes the ports at its first synchronized edge, and the core side then reports the input FIFO empty and the output FIFO full until the fabric side has left reset. In ``scan_mode`` the synchronizers are bypassed, which makes reset controllable from its pin.
 
 Floorplan
 =========

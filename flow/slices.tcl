@@ -4,20 +4,21 @@ set block [ord::get_db_block]
 
 # SLICE TABLE
 # Each group gives a pattern for its registers' instance names, whose last
-# capture is the bit, the range of bits that it takes, and the macro and
-# data output bus whose pin columns the bits follow. Bit b takes column
-# first + (b - low) mod columns in band first_band + (b - low) div columns.
-# A band is a pair of rows, counted from the macro's halo into the channel.
-# Even columns take the band's nearer row and odd columns the farther one,
-# because a scan flip-flop (16.8 um) is wider than the pin pitch (11.24 um).
+# capture is the bit, the range of bits that it takes, the macro and data
+# output bus whose pin columns the bits follow, the first column, the number
+# of columns and the first row. Bit b takes column first + (b - low) mod
+# columns, and each wrap moves it two rows further. Rows are counted from
+# the macro's halo into the channel, and a group's even columns take its
+# first row and odd columns the next one, because a scan flip-flop (16.8 um)
+# is wider than the pin pitch (11.24 um).
 #
 # The read capture registers of the six banks and the operation register of
-# the program SRAM stand in band 0, right at their pins, inside the strip
+# the program SRAM stand in row 0, right at their pins, inside the strip
 # kept for them and for the hold buffers. The product register and the four
-# accumulators follow the coefficient bank columns from band 2, mantissa
+# accumulators follow the coefficient bank columns from row 4, mantissa
 # under u_coef_ram0 and exponent under the first columns of u_coef_ram1, so
 # each 40-bit word runs west to east in bit order. The pointer registers, two
-# to a band, follow the east half of the program SRAM from band 2, which is
+# to a band, follow the east half of the program SRAM from row 4, which is
 # where the address unit meets the multiplier.
 set capture {u_datapath\.u_bank_steer\.capture\[(\d+)\]}
 set accumulator {u_datapath\.u_accumulator\.accumulator\[%d\]\.%s\[(\d+)\]}
@@ -29,13 +30,58 @@ set slices [list \
     [list coef0_capture $capture 128 159 u_coef_ram0 A_DOUT 0 32 0] \
     [list coef1_capture $capture 160 191 u_coef_ram1 A_DOUT 0 32 0] \
     [list operation {u_sequencer\.operation\[(\d+)\]} 0 63 u_prog_ram A_DOUT 0 64 0] \
-    [list product_mantissa {u_datapath\.u_multiplier\.c_mantissa\[(\d+)\]} 0 31 u_coef_ram0 A_DOUT 0 32 2] \
-    [list product_exponent {u_datapath\.u_multiplier\.c_exponent\[(\d+)\]} 0 7 u_coef_ram1 A_DOUT 0 8 2] \
-    [list pointers {u_datapath\.u_address_unit\.pointer\[(\d+)\]} 0 255 u_prog_ram A_DOUT 32 32 2]]
+    [list product_mantissa {u_datapath\.u_multiplier\.c_mantissa\[(\d+)\]} 0 31 u_coef_ram0 A_DOUT 0 32 4] \
+    [list product_exponent {u_datapath\.u_multiplier\.c_exponent\[(\d+)\]} 0 7 u_coef_ram1 A_DOUT 0 8 4] \
+    [list pointers {u_datapath\.u_address_unit\.pointer\[(\d+)\]} 0 255 u_prog_ram A_DOUT 32 32 4]]
 foreach index {0 1 2 3} {
     lappend slices \
-        [list accumulator${index}_mantissa [format $accumulator $index mantissa] 0 31 u_coef_ram0 A_DOUT 0 32 [expr {3 + $index}]] \
-        [list accumulator${index}_exponent [format $accumulator $index exponent] 0 7 u_coef_ram1 A_DOUT 0 8 [expr {3 + $index}]]
+        [list accumulator${index}_mantissa [format $accumulator $index mantissa] 0 31 u_coef_ram0 A_DOUT 0 32 [expr {6 + 2 * $index}]] \
+        [list accumulator${index}_exponent [format $accumulator $index exponent] 0 7 u_coef_ram1 A_DOUT 0 8 [expr {6 + 2 * $index}]]
+}
+
+# MULTIPLIER PIPELINE
+# The X1 and X2 registers follow the product's weights instead of one bus.
+# Weight w takes the column of product mantissa bit w - 17, so each partial
+# product bit and each sum and carry bit stands over the carry-save column
+# that adds it and the final adder bit that takes it. Weights under 17
+# continue west under the east end of the program SRAM, below the pointers.
+# Each Booth digit takes a row pair with a free row after it for the tree.
+# Synthesis drops the constant bits 23 and 24 of the last digit, the top
+# digit's sign and carry bit 6, and sign bit i of digit i goes with the
+# next digit, whose row has weight 2i free. Exponents and flags follow the
+# product exponent under u_coef_ram1. Scalar flags capture an empty bit.
+set multiplier {u_datapath\.u_multiplier\.%s}
+lappend slices \
+    [list x2_sum [format $multiplier {x2_sum\[(\d+)\]}] 5 47 weight - 5 43 20] \
+    [list x2_carry_low [format $multiplier {x2_carry\[(\d+)\]}] 5 5 weight - 5 1 22] \
+    [list x2_carry [format $multiplier {x2_carry\[(\d+)\]}] 7 47 weight - 7 41 22] \
+    [list x2_exponent [format $multiplier {x2_exponent\[(\d+)\]}] 0 7 u_coef_ram1 A_DOUT 0 8 20] \
+    [list x2_zero [format $multiplier {x2_zero()}] 0 0 u_coef_ram1 A_DOUT 8 1 20] \
+    [list x2_saturated [format $multiplier {x2_saturated()}] 0 0 u_coef_ram1 A_DOUT 9 1 20] \
+    [list x2_negative [format $multiplier {x2_negative()}] 0 0 u_coef_ram1 A_DOUT 10 1 20] \
+    [list x1_exponent [format $multiplier {x1_exponent\[(\d+)\]}] 0 7 u_coef_ram1 A_DOUT 0 8 22] \
+    [list x1_zero [format $multiplier {x1_zero()}] 0 0 u_coef_ram1 A_DOUT 8 1 22] \
+    [list x1_saturated [format $multiplier {x1_saturated()}] 0 0 u_coef_ram1 A_DOUT 9 1 22] \
+    [list x1_negative [format $multiplier {x1_negative()}] 0 0 u_coef_ram1 A_DOUT 10 1 22]
+for {set digit 0} {$digit < 13} {incr digit} {
+    set low [expr {25 * $digit}]
+    set high [expr {$digit == 12 ? $low + 22 : $low + 24}]
+    set row [expr {25 + 3 * $digit}]
+    lappend slices [list x1_digit$digit [format $multiplier {x1_partial\[(\d+)\]}] $low $high weight - [expr {2 * $digit}] 25 $row]
+    if {$digit < 11} {
+        lappend slices [list x1_sign$digit [format $multiplier {x1_negative_digit\[(\d+)\]}] $digit $digit weight - [expr {2 * $digit}] 1 [expr {$row + 3}]]
+    }
+}
+
+# Weight w as a macro and pin column
+proc weight_column {weight} {
+    set column [expr {$weight - 17}]
+    if {$column < 0} {
+        return [list u_prog_ram [expr {64 + $column}]]
+    } elseif {$column < 32} {
+        return [list u_coef_ram0 $column]
+    }
+    return [list u_coef_ram1 [expr {$column - 32}]]
 }
 
 # Bands start at the macro halo (7.56 um), as the rows do.
@@ -86,16 +132,29 @@ set slots_file [open $build_dir/3_1_slots.tsv w]
 set occupied {}
 set placed 0
 foreach entry $slices {
-    lassign $entry group pattern low high macro_name bus first columns first_band
-    set macro [find_macro $macro_name]
+    lassign $entry group pattern low high macro_name bus first columns first_row
     set members 0
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         regsub {\$_[A-Z0-9_]+_$} $name {} name
-        if {![regexp "^$pattern\$" $name -> bit] || $bit < $low || $bit > $high} continue
+        if {![regexp "^$pattern\$" $name -> bit]} continue
+        if {$bit eq ""} {
+            set bit $low
+        }
+        if {$bit < $low || $bit > $high} continue
         incr members
-        set column [expr {$first + ($bit - $low) % $columns}]
-        set band [expr {$first_band + ($bit - $low) / $columns}]
+        if {$macro_name eq "weight"} {
+            set weight [expr {$first + $bit - $low}]
+            lassign [weight_column $weight] weight_macro column
+            set macro [find_macro $weight_macro]
+            set bus A_DOUT
+            set parity [expr {($weight - 17) % 2}]
+            set row_index [expr {$first_row + $parity}]
+        } else {
+            set macro [find_macro $macro_name]
+            set column [expr {$first + ($bit - $low) % $columns}]
+            set row_index [expr {$first_row + 2 * (($bit - $low) / $columns) + $column % 2}]
+        }
         set pin [$macro findITerm "$bus\[$column\]"]
         if {$pin eq "NULL"} {
             error "$group: [$macro getName] has no pin $bus\[$column\]"
@@ -106,9 +165,9 @@ foreach entry $slices {
         set site [ord::microns_to_dbu $site_width]
         set origin [ord::microns_to_dbu $core_left]
         set x [expr {$origin + round(double($center - $width / 2 - $origin) / $site) * $site}]
-        set y [slice_row $macro [expr {2 * $band + $column % 2}]]
+        set y [slice_row $macro $row_index]
         if {$y eq ""} {
-            error "$group: no row for band $band next to [$macro getName]"
+            error "$group: no row $row_index next to [$macro getName]"
         }
 
         set orient ""
@@ -139,7 +198,7 @@ foreach entry $slices {
     if {$members != $high - $low + 1} {
         error "$group: $members registers match $pattern for bits $low to $high"
     }
-    puts "$group: $members registers under [$macro getName]"
+    puts "$group: $members registers from row $first_row"
 }
 close $slots_file
 puts "slices: $placed registers fixed"
