@@ -8,11 +8,14 @@ file mkdir $reports
 # ROUTING RESOURCES
 # Pin access crowds Metal2 and Metal3 in detailed routing, so global routes
 # may fill only about a third of Metal2 and half of Metal3. Above that only
-# the straps over the SRAMs take tracks.
+# the straps over the SRAMs take tracks. Metal5 keeps a smaller margin,
+# because in the channel the router already counts the via stacks down from
+# each TopMetal1 strap, and the multiplier's slot columns fill the strap
+# columns' Metal5 to within a track.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # GLOBAL ROUTE
 # The router stops with an error on any overflow left after its iterations,
