@@ -169,3 +169,30 @@ Release 1.5 recovers power on a new base (see the plan, section Fetch hold, and 
      - medium
      - The gate whose registers include ``irq`` and ``st_overflow`` keeps all its registers in one group under the original gate instance, and the clock-tree stage stops if it cannot.
      - ECO 1's go/no-go on release 1.5's base
+
+Two faults were found in the built design after release 1.5's trials, by cases run against the interface specification and by reading the slice table against the requirements. They are kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR19
+     - A core reset alone, with ``clk_fab`` at 40 ns, is released so that the fabric synchronizers of ``rst_core_n`` and of done take their inputs at the same fabric edge. The fabric side armed only on done seen low after that release, so ``armed`` is never set and ``in_ready`` and ``out_valid`` stay low for good. The reset testbench hung 109 of 401 such resets at 40 ns, and 11 of 400 at the rated clocks with ``rst_core_n`` 8 ns late into the fabric synchronizer, which the constraints allow.
+     - high
+     - The fabric side arms on done low at any edge with the ports closed, during the reset or after it (see the plan, section Resets).
+     - ``make check-reset`` in CI, and the sign-off fault ``reset_armed_after_release`` of ``kauai_dsp``, which that testbench catches
+   * - DR20
+     - The slice table placed the product register of stage C and none of the X1 or X2 registers, though the requirements place the multiplier pipeline registers by script in bit order.
+     - medium
+     - The X1 partial products and Booth signs, the X2 sum and carry words, and both stages' exponents and flags take slots in the columns of the product's weights (see the integration notes, section Slice placement script).
+     - the slot check of ``flow/check_floorplan.tcl`` on the final databases
+
+We looked for the same pattern as DR19, a reopening that waits on the order in which two synchronizers of one clock take inputs from different places, in the rest of the reset handshake and in the FIFOs' side resets, and found none. The core side enters reset on its own request and the fabric side's closed flag, and each is held until the other side has answered. Each FIFO's following side opens on the leading side's open flag, and the leading side on its own reset. Two timings still rest on the specification's four cycles of the slower clock:
+
+- A second core reset that falls while the ports are still closed for the first, just as the core leaves the first, can let the fabric side take the first reset's done as the end of the second and open its FIFO sides early. The ports still stay low, because each FIFO's core side is held in reset by the core logic, which enters the second reset before a core side could open. This holds whenever the reset lasts four cycles of the slower clock and the two reset-pin paths differ by at most 8 ns.
+- After a fabric reset, each FIFO's leading side trusts the following side's open flag as soon as it leaves reset. The following side must have closed within the reset, which four cycles of the slower clock allow with about one cycle to spare at equal clocks when every synchronizer takes its later edge. The reset testbench's 300 fabric resets at ``clk_core`` 8.333, 20 and 40 ns showed no word kept through the reset, but simulation does not model a synchronizer taking its later edge.

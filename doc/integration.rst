@@ -234,7 +234,7 @@ Each reset is taken into each domain through a synchronizer of that domain, so t
    * - ``rst_fab_n`` low
      - ``in_ready`` and ``out_valid`` fall within three ``clk_fab`` edges, and the program keeps running
    * - either reset released
-     - ``in_ready`` and ``out_valid`` stay low until both sides of their FIFO have left reset
+     - ``in_ready`` and ``out_valid`` stay low until both sides of their FIFO have left reset, and ``in_ready`` then rises within 16 ``clk_fab`` edges and eight ``clk_core`` periods of the release (at most 11 edges in the reset testbench, ``make check-reset``)
 
 In ``scan_mode`` the synchronizers are bypassed. Both resets must be held high while the chains shift, because a reset would clear the flip-flops being shifted, and the shift constraints hold them at 1.
 
@@ -417,7 +417,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion on the pla
 Slice placement script
 ======================
 
-``flow/slices.tcl`` is part of the hand-off. It places 712 datapath registers in bit order, in columns under the data output pins of the SRAM that they exchange data with, and fixes them before global placement, so the placer fills the logic around them.
+``flow/slices.tcl`` is part of the hand-off. It places 1,153 datapath registers in bit order, in columns under the data output pins of the SRAMs that they exchange data with, and fixes them before global placement, so the placer fills the logic around them. Rows are counted into the channel from the first row clear of the macro's 7.56 um pin halo.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ Slice placement script
      - Bits
      - Under the pins of
      - Columns
-     - Bands
+     - First row
    * - read capture registers ``u_datapath.u_bank_steer.capture``
      - 192, 32 for each bank
      - each data and coefficient bank
@@ -441,46 +441,76 @@ Slice placement script
      - 32
      - ``u_coef_ram0``
      - ``A_DOUT[0]`` to ``[31]``
-     - 2
+     - 4
    * - product exponent ``u_datapath.u_multiplier.c_exponent``
      - 8
      - ``u_coef_ram1``
      - ``A_DOUT[0]`` to ``[7]``
-     - 2
+     - 4
    * - accumulator n mantissa ``u_datapath.u_accumulator.accumulator[n].mantissa``
      - 4 x 32
      - ``u_coef_ram0``
      - ``A_DOUT[0]`` to ``[31]``
-     - 3 + n
+     - 6 + 2n
    * - accumulator n exponent ``u_datapath.u_accumulator.accumulator[n].exponent``
      - 4 x 8
      - ``u_coef_ram1``
      - ``A_DOUT[0]`` to ``[7]``
-     - 3 + n
+     - 6 + 2n
    * - pointer registers ``u_datapath.u_address_unit.pointer``
      - 256, 16 pointers of 16 bits
      - ``u_prog_ram``
      - ``A_DOUT[32]`` to ``[63]``
-     - 2 to 9, two pointers a band
+     - 4 to 19, two pointers a row pair
+   * - X2 sum ``u_datapath.u_multiplier.x2_sum``
+     - 43, weights 5 to 47
+     - weight columns
+     - product weight 5 to 47
+     - 20
+   * - X2 carry ``u_datapath.u_multiplier.x2_carry``
+     - 42, weights 5 and 7 to 47
+     - weight columns
+     - product weight 5 to 47
+     - 22
+   * - X2 exponent and flags ``x2_exponent``, ``x2_zero``, ``x2_saturated``, ``x2_negative``
+     - 11
+     - ``u_coef_ram1``
+     - ``A_DOUT[0]`` to ``[10]``
+     - 20
+   * - X1 exponent and flags ``x1_exponent``, ``x1_zero``, ``x1_saturated``, ``x1_negative``
+     - 11
+     - ``u_coef_ram1``
+     - ``A_DOUT[0]`` to ``[10]``
+     - 22
+   * - X1 partial product of Booth digit d ``u_datapath.u_multiplier.x1_partial``
+     - 13 x 25, less bits 23 and 24 of digit 12
+     - weight columns
+     - product weight 2d to 2d + 24
+     - 25 + 3d
+   * - X1 sign of Booth digit d ``u_datapath.u_multiplier.x1_negative_digit``
+     - 11, digits 0 to 10
+     - weight columns
+     - product weight 2d
+     - 28 + 3d, with digit d + 1
 
-Each 40-bit accumulator and the product thus run west to east in bit order, mantissa under ``u_coef_ram0`` and exponent under the first columns of ``u_coef_ram1``. The multiplier's other pipeline registers are left to the placer.
+Each 40-bit accumulator and the product thus run west to east in bit order, mantissa under ``u_coef_ram0`` and exponent under the first columns of ``u_coef_ram1``. The multiplier's X1 and X2 registers follow the product's weights. Weight w takes the column of product mantissa bit w - 17, which is ``u_coef_ram0`` pin w - 17 from weight 17 and ``u_prog_ram`` pin w + 47 below it, so each partial product bit stands over the carry-save column that adds it and each sum and carry bit over the final adder bit that takes it. Each Booth digit takes a row pair and leaves the next row free for the tree, and the sign of digit d sits in the rows of digit d + 1, where weight 2d is free. Synthesis drops the constant bits 23 and 24 of the last digit, the signs of digits 11 and 12 and carry bit 6, and the script stops if any group finds a different number of registers. Their tag and accumulator select bits are control and are left to the placer.
 
 Slots
 -----
 
-The script finds every register by its instance name (the synthesis suffix stripped) and every macro by name (``u_prog_ram``, ``u_coef_ram0`` and so on, each with its ``u_macro``). For bit b of a group with lowest bit b0, C columns from the first column c0 and first band B0:
+The script finds every register by its instance name (the synthesis suffix stripped) and every macro by name (``u_prog_ram``, ``u_coef_ram0`` and so on, each with its ``u_macro``). For bit b of a group with lowest bit b0, C columns from the first column c0 and first row R0:
 
-- the column is c0 + (b - b0) mod C and the band B0 + (b - b0) div C
+- the column is c0 + (b - b0) mod C and the row R0 + 2 ((b - b0) div C), or for a group in weight columns the column of its weight
 - the pin ``A_DOUT[column]`` is looked up on the macro, and the slot is centred on it, rounded to the site grid
-- a band is a pair of rows, counted into the channel from the first row clear of the macro's 7.56 um pin halo, and even columns take the nearer row and odd columns the farther one, because a scan flip-flop (16.8 um) is wider than the pin pitch (11.24 um)
+- even columns take the row and odd columns the next one, because a scan flip-flop (16.8 um) is wider than the pin pitch (11.24 um)
 - the register takes the orientation of the row segment that holds it and is fixed (``FIRM``)
 
-The script stops with an error when a group matches a different number of registers than its bits, a macro lacks the pin, no row exists for a band, a slot falls outside the rows, or two slots overlap. It writes each register's slot (name, x and y in um) to ``build/flow/3_1_slots.tsv``.
+The script stops with an error when a group matches a different number of registers than its bits, a macro lacks the pin, a row does not exist, a slot falls outside the rows, or two slots overlap. It writes each register's slot (name, x and y in um) to ``build/flow/3_1_slots.tsv``.
 
 Derivative floorplans
 ---------------------
 
-Macros, pins and rows are all found by query, so a moved macro takes its registers with it. To place the slices on a derivative floorplan, change ``flow/floorplan.tcl`` and run ``make slices``, which runs the floorplan, scan and power grid stages again on their new keys and then the script on ``build/flow/2_3_pdn.odb``. ``make place`` continues to the placed database. The script takes R0 as pins facing south and every other orientation as pins facing north. That is right for the R0 north row and the MX south row of this floorplan, and for a south macro turned to R180, which still faces north with its pin order reversed. Where the pin order is reversed, the slots follow the pins and the bits run east to west. A north macro mirrored to MY still faces south but is taken as facing north, and the script stops with no row for band 0, so that test in ``slice_row`` must be extended before such a floorplan. A macro of another size or pin name needs its entries in the slice table changed.
+Macros, pins and rows are all found by query, so a moved macro takes its registers with it. To place the slices on a derivative floorplan, change ``flow/floorplan.tcl`` and run ``make slices``, which runs the floorplan, scan and power grid stages again on their new keys and then the script on ``build/flow/2_3_pdn.odb``. ``make place`` continues to the placed database. The script takes R0 as pins facing south and every other orientation as pins facing north. That is right for the R0 north row and the MX south row of this floorplan, and for a south macro turned to R180, which still faces north with its pin order reversed. Where the pin order is reversed, the slots follow the pins and the bits run east to west. A north macro mirrored to MY still faces south but is taken as facing north, and the script stops with no row 0, so that test in ``slice_row`` must be extended before such a floorplan. A macro of another size or pin name needs its entries in the slice table changed.
 
 Slot check
 ----------

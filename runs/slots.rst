@@ -44,3 +44,33 @@ those of R3 and of release 1.0 (run R2):
    PASS size: 29848 cells, -0.5% against 30000
 
 R3 gave the same lines but for its size, 29,808 cells.
+
+Multiplier pipeline registers
+=============================
+
+The table above placed the product register of stage C and left the X1 and X2 registers to the placer, though the requirements place the multiplier pipeline registers by script. Commit 8881c3c adds them in the columns of the product's weights (integration notes, section Slice placement script): 441 more registers, 1,153 in all. Trial T5 (below) is the first build with them. Its placed database gave:
+
+::
+
+   PASS scan: 8 chains (clk_core 504, 504, 505, 504, 504, 505; clk_fab 313, 314), 3653 of 3653 flip-flops
+   PASS slots: 1153 registers, worst 0.00 um
+
+Against the old table on the same RTL (a separate build of commit 4ef9b17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Old table, 712 slots
+     - New table, 1,153 slots
+   * - global placement, wns and tns
+     - -1.15 ns, -20.57 ns
+     - -0.84 ns, -39.39 ns
+   * - setup repair at placement
+     - 64 endpoints repaired, none left
+     - 161 endpoints repaired, none left
+   * - global route, 10 extra iterations, overflow allowed
+     - no overflow, Metal5 demand 106,641, Metal4 43,496
+     - 31 gcells one track over, Metal5 demand 129,102, Metal4 62,888
+
+The diagonal X1 array adds horizontal wire, and its overflow sat in the gcell columns of the TopMetal1 straps, where the via stacks take Metal5 tracks. The flow's global route did not converge on it and was stopped. Its Metal5 margin went from 15% to 5% (commit of ``flow/global_route.tcl``), with Metal5 at 37% use.

@@ -91,7 +91,12 @@ Release 1.3 changes the flow after placement in four ways. Every signal input ge
 
 The RTL was frozen at commit b523b8b. At that commit synthesis gives 24,556 cells (22,115 without buffers and ties) and 3,651 flip-flops. The outline was derived at 53% utilization from the first synthesis: core 2,335.20 x 778.68 um and die 2,355.36 x 801.36 um.
 
-Since then `rtl/` has changed once, at commit b5bfefb for release 1.5, in `rtl/kauai_sequencer.sv` only: the fetch hold (see the plan, section Fetch hold), which adds two flip-flops. Its written reason is the power breakdown of release 1.4 (run P1, `runs/power.rst`), in which the program SRAM draws 6.34 of 35.80 mW because a one-operation loop reads it at every fetch. The locked bench and its cases run unchanged and pass. Any further RTL change needs a reason of its own from the breakdown.
+Since then `rtl/` has changed twice, both for release 1.5, and each change has its written reason:
+
+- Commit b5bfefb, `rtl/kauai_sequencer.sv` only: the fetch hold (see the plan, section Fetch hold), which adds two flip-flops. Its reason is the power breakdown of release 1.4 (run P1, `runs/power.rst`), in which the program SRAM draws 6.34 of 35.80 mW because a one-operation loop reads it at every fetch.
+- Commit 4ef9b17, `rtl/kauai_reset_control.sv` only: the fabric side arms on done low at any edge with the ports closed. Its reason is a fault: a core reset alone could leave `in_ready` and `out_valid` low for good, depending on the order in which two fabric synchronizers took the release and the acknowledge (review row DR19, `runs/reset.rst`). No flip-flop is added.
+
+The locked bench and its cases run unchanged and pass on both. Any further RTL change needs a written reason of its own.
 
 ## Status
 
@@ -146,7 +151,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, and the same three on ECO 1's patched copy, the flow through global placement with its checks, and sign-off's early checks |
+| `make ci` | the test command: bench, coverage and mutants, and the same three on ECO 1's patched copy, the fetch hold and reset benches, the flow through global placement with its checks, and sign-off's early checks |
 | `make place` | synthesis, floorplan, scan, power grid, slices and placement, each stage keyed on its inputs' content |
 | `make eco`, `make gds`, `make views` | clock trees, routing, fill, the ECO stage, GDS and the hand-off views in `build/views/` |
 | `make signoff` | the whole flow of both levels, the base and ECO 1 on it, then a whole sign-off run of each, side by side, each followed by our own checks on its database (fill timing, buffer chains and density included) |
@@ -166,7 +171,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make picture-routed` | the routed layout picture from the hand-off GDS |
 | `make spares`, `make spares-check`, `make spares-placed` | the spare clusters of the base's final database and each register's distance to the nearest one, failing over 200 um, with the picture `runs/kauai_dsp_spares.png`; the distances alone; the same on the placed database |
 | `make check-fetch-hold` | the fetch hold bench: program SRAM reads in 26 one-operation loop scenarios against the plan's rule, with the outputs checked against the model |
-| `make check-reset` | the reset bench: core and fabric resets alone, released over the phases of both clocks at `clk_fab` 20 to 100 ns and `clk_core` 8.333 to 40 ns and with up to 8 ns between the two `rst_core_n` synchronizer inputs, each held to a bound on the reopening of `in_ready`, then a short program checked. It fails on the current RTL, where a core reset alone can leave `in_ready` low for good (109 of 401 core resets at `clk_fab` 40 ns, 11 of 400 at the rated clocks with 8 ns of skew) |
+| `make check-reset` | the reset bench: core and fabric resets alone, released over the phases of both clocks at `clk_fab` 20 to 100 ns and `clk_core` 8.333 to 40 ns and with up to 8 ns between the two `rst_core_n` synchronizer inputs, each held to a bound on the reopening of `in_ready`, then a short program checked (`runs/reset.rst`); the sign-off fault `reset_armed_after_release` puts the old arming back and must make it fail |
 | `make power-breakdown`, `make power-breakdown-faults` | the breakdown of sign-off's power figure by clock part, SRAM and unit, from a sign-off run folder (`POWER_RUN`); the fault runs give a missing and a mismatched activity file and must fail |
 | `make clock-table` | gates and copies, leaf buffers by size, clock wire, insertion, arrival spread, SRAM clock leads and the worst gate enable slack of a final database |
 | `make abstract-compare`, `make abstract-compare-faults` | the outline and pins of the base's and ECO 1's LEF against release 1.4's (`runs/abstract_release_1_4.txt`); the fault runs move and remove a pin and must fail |
