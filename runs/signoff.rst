@@ -581,3 +581,23 @@ The goals item holds the power goal (28.528 mW, at most 30.4) and the locked goa
 Against R10, on the base, setup at the slow corner went from +0.305 to +0.355 ns and with the fill from +0.231 to +0.228 ns, hold at the fast corner from +0.052 to +0.054 ns, placed cells from 30,824 to 30,633, cell area from 515,328 to 507,350 um2, wire length from 2,319,610 to 2,176,305 um, power from 35.80 to 28.53 mW and IR drop from 0.094% to 0.087%. The fill margin at 5% more wire capacitance fell from +0.038 to +0.002 ns (``make fill-margin`` on T3). Sign-off's arrival spread rose from 0.359 to 0.387 ns, the port skew from 0.154 to 0.169 ns and the largest clock slew from 60.1 to 77.9 ps, at ``u_sequencer.program_current`` (``clock_tree_gates.rst``).
 
 ``runs/kauai_dsp_routed_t3.png`` is T3's base as ``make picture-routed`` drew it from T3's GDS, renamed so that the release picture stays release 1.4's. The macros, the channel and the pins stand as in release 1.4.
+
+T5 (commit 87a25f1, documents to 8403a08) carries the reset fix (``reset.rst``) and the multiplier's X1 and X2 registers in slots (``slots.rst``). Its base flow ran to the final database in the main build folder, after global routing was stopped once for overflow and the Metal5 margin lowered. ``signoff run signoff/kauai_dsp.toml --only size,placement,routing,power,slack,clocks,corners,parasitics,electrical`` then read:
+
+::
+
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  placement    3 of 3 items passed, 16 s
+   PASS  parasitics   3 of 3 items passed, 116 s
+   PASS  electrical   19 of 19 items passed, 116 s
+   FAIL  slack        29 of 30 items passed, 117 s
+           fail setup/func/slow_1p08V_125C: -0.47364 ns (at least 0), u_sequencer.operation[33]$_DFF_P_/Q to u_datapath.u_address_unit.z_address[9]$_DFF_P_/D; 112 of 8444 endpoints miss, by 11.07 ns in all
+   PASS  corners      12 of 12 items passed, 118 s
+   PASS  power        4 of 4 items passed, 172 s
+   PASS  clocks       16 of 16 items passed, 209 s
+   PASS  routing      6 of 6 items passed, 259 s
+   figures: synth_cells=24832 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.2712e+05 wire_length_um=2.5699e+06 power_mw=29.998 period_ns=8.333 setup_slack_ns=-0.47364 hold_slack_ns=0.059947
+
+The flow's own timing of the final database, on its extraction scaled as sign-off scales it, found the same failures. The worst is a single register: ``z_address[9]`` was placed at (821, 272) um, about 300 um east of the other Z address bits (390 to 530 um), and its last gate, an ``sg13g2_nand4_1`` at (545, 284) um, drives 80 fF of wire into it (1.2 ns). The other misses are 46 accumulator mantissa bits (at worst -0.11 ns on the flow's timing) and the ``st_overflow`` D pin, all on the accumulate loop. On that loop the launching exponent register hangs on a gate copy that drives two leaf buffers (0.30 ns through the gate) and the capturing mantissa register on one that drives one (0.16 ns), and the two branches part at the root, so the capture clock arrives 0.47 ns before the launch clock. Both ECO rounds ran and left -0.54 ns (flow timing after the second). Setup at the final stage before them was -0.84 ns, against T4's +0.26 ns with the fill at its last stage.
+
+T5 misses setup, so it cannot be release 1.5's base, and ECO 1's go/no-go was not run on it: its ``st_overflow`` D pin is already below zero. The release run R11, one ``make signoff`` of 8403a08 in a clean clone beside the locked files, was started at 06:26 UTC while T5 was in its ECO stage and was stopped in its detailed routing at about 07:04, once T5's setup was known, since the same commit would give the same base. It gave no result.

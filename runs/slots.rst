@@ -48,7 +48,7 @@ R3 gave the same lines but for its size, 29,808 cells.
 Multiplier pipeline registers
 =============================
 
-The table above placed the product register of stage C and left the X1 and X2 registers to the placer, though the requirements place the multiplier pipeline registers by script. Commit 8881c3c adds them in the columns of the product's weights (integration notes, section Slice placement script): 441 more registers, 1,153 in all. Trial T5 (below) is the first build with them. Its placed database gave:
+The table above placed the product register of stage C and left the X1 and X2 registers to the placer, though the requirements place the multiplier pipeline registers by script. Commit 8881c3c adds them in the columns of the product's weights (integration notes, section Slice placement script): 441 more registers, 1,153 in all. Trial T5 (``table.rst``) is the first build with them. Its placed database gave:
 
 ::
 
@@ -74,3 +74,12 @@ Against the old table on the same RTL (a separate build of commit 4ef9b17):
      - 31 gcells one track over, Metal5 demand 129,102, Metal4 62,888
 
 The diagonal X1 array adds horizontal wire, and its overflow sat in the gcell columns of the TopMetal1 straps, where the via stacks take Metal5 tracks. The flow's global route did not converge on it and was stopped. Its Metal5 margin went from 15% to 5% (commit of ``flow/global_route.tcl``), with Metal5 at 37% use.
+
+T5's final database held every slot (``CHECK_DB=build/flow/7_final.odb``):
+
+::
+
+   PASS slots: 1153 registers, worst 0.00 um
+   PASS size: 32047 cells, +6.8% against 30000
+
+But T5 missed setup at sign-off by 0.474 ns on 112 endpoints, where T4, with the old table and the RTL before the reset fix, ended at +0.26 ns with the fill (``signoff.rst``, section Release 1.5 trials). One Z address register was placed 300 um from its logic, and on the accumulate loop the capture clock arrives 0.47 ns before the launch clock. Whether the slots cause either was not isolated: build T6 takes commit 4ef9b17, the same RTL with the old table, through the same stages.

@@ -338,7 +338,16 @@ area without fill, and utilization counts it with the macros over the core.
      - 
      - 
      - 58 clusters, 1,044 spare cells on the placed database
+   * - T5
+     - the reset fix and the multiplier's X1 and X2 registers in weight columns (1,153 slots), global route with a 5% Metal5 margin (87a25f1; documents to 8403a08)
+     - whole base flow to the final database; sign-off ``--only size,placement,routing,power,slack,clocks,corners,parasitics,electrical``: SIGNOFF FAIL on ``slack`` alone; a release run of 8403a08 was started beside it and stopped in its detailed routing once T5's setup was known
+     - -0.474 ns (sign-off), 112 endpoints
+     - 11.07 ns
+     - +0.060 ns
+     - 0
+     - 
+     - 29.998 mW; 22,373 cells without buffers and ties; port skew 0.147 ns (core) and 0.181 ns (fabric), clock slew 74.5 ps; slots 1,153 at 0.00 um on the placed database
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S5, R8, R10), ``signoff.rst`` also R8 to R10, T2 and T3, ``power.rst`` (T2), ``eco1.rst`` (T2 to T4).
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S5, R8, R10), ``signoff.rst`` also R8 to R10, T2 and T3, ``power.rst`` (T2), ``eco1.rst`` (T2 to T4), ``slots.rst`` and ``signoff.rst`` also T5, ``reset.rst`` (the reset bench).

@@ -8,7 +8,7 @@ kauai-dsp is a binary32 multiply-accumulate tile for IHP SG13G2, hardened as one
 
 Release 1.4 is **signed off** at both of its levels: the base with spare cells (`kauai_dsp`) and ECO 1 on it in metal only (`kauai_dsp_eco1`), which also raises `irq` on saturation. Its release run R10 built both from an empty build folder with one `make signoff` of commit 50693c1 and gave SIGNOFF PASS on each, and every own check passed on both. The hand-off is ECO 1's view set, `build/views/eco1/`: a chip that orders release 1.4's base layers takes ECO 1 as its Metal1 to Metal3 masks. The figures below are ECO 1's from run R10 unless stated (`runs/signoff.rst`, `runs/eco1.rst`), and the base's are the same except where a row says otherwise.
 
-Release 1.5, the power recovery, is **not signed off**: its release run has not been made (section Release 1.5). Its trials met the power goal at 28.997 mW (T2) and 28.528 mW (T3) against 30.4 mW, and the power row below gives both releases.
+Release 1.5, the power recovery with the reset fix and the multiplier slots, is **not signed off**: its latest trial, T5, misses setup by 0.474 ns, and no release run has given a result (section Release 1.5). Its trials met the power goal at 28.997 mW (T2), 28.528 mW (T3) and 29.998 mW (T5) against 30.4 mW.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Release 1.5, the power recovery, is **not signed off**: its release run has not 
 | Outline | die at most 1,887,492 um2, about 3:1 | die 2,355.36 x 801.36 um (1,887,491 um2), core 2,335.20 x 778.68 um, 62.9% utilization | R10 |
 | Macros | seven SRAMs | seven, 628,422 um2 | R10 |
 | Static IR drop | 3% a rail | 0.094% (1.13 mV), fed over the TopMetal1 pins; an estimate, since it rests on the power figure below | R10 |
-| Power | release 1.5: at most 30.4 mW on the FIR workload, 15% under release 1.4 (sign-off goal) | release 1.4: 35.80 mW (12.12 mW clock, 9.01 mW SRAMs); release 1.5 trial T2: 28.997 mW (11.77 mW clock, 2.71 mW SRAMs), T3: 28.528 mW (11.72 mW clock); at the typical corner, an estimate, since the SRAMs' share rests on their Liberty models and glitch power is left out | R10, T2, T3 (`runs/power.rst`) |
+| Power | release 1.5: at most 30.4 mW on the FIR workload, 15% under release 1.4 (sign-off goal) | release 1.4: 35.80 mW (12.12 mW clock, 9.01 mW SRAMs); release 1.5 trial T2: 28.997 mW (11.77 mW clock, 2.71 mW SRAMs), T3: 28.528 mW (11.72 mW clock), T5: 29.998 mW; at the typical corner, an estimate, since the SRAMs' share rests on their Liberty models and glitch power is left out | R10, T2, T3, T5 (`runs/power.rst`, `runs/signoff.rst`) |
 | DRC, LVS, antennas | clean | clean at both levels with the fill, with the kit's main and extra rules; the SRAMs enter as black boxes, by their abstracts | R10 |
 | Spare cells | the plan's clusters on a 150 um grid | 56 clusters, 1,008 cells, fixed, tied low; every register within 257 um (Manhattan) of a cluster | R10, `make spares` |
 | ECO 1 in metal only | frozen base, upper layers held | no cell added, removed, moved or resized; 5 nets rerouted (bound 5); Metal4 to TopMetal1 and their vias unchanged | R10, `frozen` of `kauai_dsp_eco1` |
@@ -30,7 +30,7 @@ Release 1.5, the power recovery, is **not signed off**: its release run has not 
 | Buffer chains | none that only adds delay | 0 chains of three or more buffers at both levels | R10, `make buffer-chains` |
 | Antenna figures | on every signal pin of the LEF | 106 of 106 signal pins, read back, at both levels | R10, `make views-check` |
 | Scan | eight chains, no chain across a domain | 6 chains of 504 on `clk_core`, 2 of 313 and 314 on `clk_fab`, shifted in simulation of the final netlist at both levels | R10, `make check-netlist` |
-| Slot placement | every scripted register within 5 um of its slot | 712 registers at 0.00 um | R10, `flow/check_floorplan.tcl` |
+| Slot placement | every scripted register within 5 um of its slot, the multiplier pipeline registers among them | release 1.4: 712 registers at 0.00 um, with the X1 and X2 registers left to the placer, a miss against the requirement; release 1.5 trial T5: 1,153 registers at 0.00 um, X1 and X2 included, but T5 misses setup (section Release 1.5) | R10, T5, `flow/check_floorplan.tcl` |
 | Verification | bench, coverage, mutants, gate-level runs | base 9 runs and ECO 1 12 runs pass, 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants, 18 of 18 (base) and 24 of 24 (ECO 1) gate-level items | R10 |
 | Margin for the chip's TopMetal2 | none given | setup holds with 5% more wire capacitance above the block's fill (+0.038 ns) and fails at 10% (-0.201 ns); hold +0.059 ns or better | F6 on R10's ECO 1 database, `scripts/fill_margin.tcl` (`runs/fill_margin.rst`) |
 
@@ -38,26 +38,30 @@ Release 1.0 missed the size target with 33,497 cells (+11.7%). 4,525 of them wer
 
 ## Release 1.5
 
-Release 1.5 recovers power on a new base and makes ECO 1 again on it (see the plan, section Fetch hold, and the review rows DR14 to DR18). Its goal is at most 30.4 mW on the FIR workload, 15% under release 1.4's 35.80 mW, with every other target, limit and margin of release 1.4 kept. The goal stands as a `[[goal]]` on `power_mw` in `signoff/kauai_dsp_common.toml`, which both levels include. Sign-off's power figure leaves glitch power out, as it did for release 1.4.
+Release 1.5 recovers power on a new base and makes ECO 1 again on it (see the plan, section Fetch hold, and the review rows DR14 to DR18). Its goal is at most 30.4 mW on the FIR workload, 15% under release 1.4's 35.80 mW, with every other target, limit and margin of release 1.4 kept. The goal stands as a `[[goal]]` on `power_mw` in `signoff/kauai_dsp_common.toml`, which both levels include. Sign-off's power figure leaves glitch power out, as it did for release 1.4. Release 1.5 also takes two fixes found after its first trials: the reset handshake (review row DR19, RTL commit 4ef9b17) and the multiplier's X1 and X2 registers in slots (DR20, commit 8881c3c).
 
-**Release 1.5 is not signed off, and its release run has not been made.** Three trials built the new base, and the first two each found a fault that the next fixed:
+**Release 1.5 is not signed off, and no release run has given a result.** The trials (`runs/table.rst`, `runs/signoff.rst`):
 
-- T2 met the power goal (28.997 mW by sign-off, setup +0.273 ns, hold +0.056 ns, every `clocks` item passing), but `make abstract-compare` failed: `place_pins` on the new netlist had moved 87 of the 106 signal pins. The flow now places every signal pin on release 1.4's rectangle (`flow/pins.tcl`).
-- T3 rebuilt the base with release 1.4's pins. The base's whole sign-off gave SIGNOFF PASS (30 passed, the power goal and the fault `fetch_hold_off` among them: 28.528 mW, setup +0.355 ns, hold +0.054 ns, IR drop 0.087%), and its own checks pass, `abstract-compare` among them (108 pins equal release 1.4's), apart from the views check and the density report, which were not run on T3. ECO 1's go/no-go then stopped: the nearest spare or2 stood 108 um from the flag registers, the three new wires came to 305 um, and the old `irq` path was projected at +0.043 ns against the 0.05 ns bar. The flow now puts a spare cluster at the flag registers when none lies within 40 um of them.
-- T4 built that base from commit 1a8b075 (final database +0.26 ns with the fill as grounded metal). ECO 1's go/no-go gave GO on it: `spare_57_or2` of the flag cluster, 75.1 um of new wire, the new `irq` path projected at +0.464 ns and the old one at +0.301 ns. ECO 1 was then made (five nets for sign-off's count, as listed), and `make eco1-pins` read +0.274 ns at the `irq` D pin and +0.638 ns at the `st_overflow` D pin with the fill, against +0.301 and +0.631 ns projected. No sign-off has run on T4.
+- T2 met the power goal (28.997 mW, setup +0.273 ns, hold +0.056 ns), but `make abstract-compare` failed: `place_pins` on the new netlist had moved 87 of the 106 signal pins. The flow now places every signal pin on release 1.4's rectangle (`flow/pins.tcl`).
+- T3 rebuilt the base with release 1.4's pins. The base's whole sign-off gave SIGNOFF PASS (30 passed: 28.528 mW, setup +0.355 ns, hold +0.054 ns, IR drop 0.087%). ECO 1's go/no-go then stopped: the nearest spare or2 stood 108 um from the flag registers. The flow now puts a spare cluster at the flag registers.
+- T4 (commit 1a8b075) built that base (+0.26 ns with the fill as grounded metal at its last stage), and ECO 1 was made on it with GO (`make eco1-pins`: +0.274 ns at the `irq` D pin with the fill). No sign-off ran on it. Its cell sum is the committed `eco/base_cells.sha256`, which therefore no longer matches the current flow's base.
+- T5 (commit 87a25f1) is the first base with the reset fix and the 1,153 slots. Global routing first failed to converge, with one track of overflow in the columns of the TopMetal1 straps, and the Metal5 margin went from 15% to 5%. Sign-off's groups that judge the layout then gave **SIGNOFF FAIL on `slack` alone: setup -0.474 ns, 112 endpoints**, hold +0.060 ns, power 29.998 mW, every `clocks`, `routing`, `electrical` and `parasitics` item passing, and every slot at 0.00 um. The worst path ends at one Z address register placed 300 um from its logic, and the other misses are on the accumulate loop, whose capture clock arrives 0.47 ns before its launch clock.
+- The release run R11 of commit 8403a08 was started beside T5 and stopped in its detailed routing once T5's setup was known, since the same commit gives the same base.
+- T6 builds commit 4ef9b17, the reset fix with the old slice table, through the same stages, to tell the slots' share of T5's loss.
 
-The committed base cell sum (`eco/base_cells.sha256`) is T4's (91,460 instances), the base of the current flow. The release run needs, in this order: `signoff run --record` of both levels on T4's base and its ECO 1 so that `runs/signoff.csv` holds its figures (the committed record is still release 1.4's), and then one `make signoff` of that commit in a clean clone.
+Before release 1.5's release run, a base of the current flow must close setup, ECO 1's go/no-go must give GO on it, its cell sum and `runs/signoff.csv` (still release 1.4's) must be committed, and one `make signoff` of that commit must pass in a clean clone.
 
-What changed, each measure from the power breakdown of release 1.4 (`runs/power.rst`):
+What changed, each power measure from the power breakdown of release 1.4 (`runs/power.rst`):
 
-- Fetch hold (RTL, sequencer only, commit b5bfefb): the program SRAM stays disabled and the operation register's gate closed at loop-backs of a one-operation loop onto the word that the register already holds. The workload's program SRAM reads fell from 5,462 to 254, and the macro's power from 6.34 to 0.05 mW (T2). The locked bench runs unchanged and passes. `make check-fetch-hold` counts reads in 26 scenarios, and the sign-off fault `fetch_hold_off` is caught by it.
-- Clock level below the gates: groups sized from each bank's enable slack, and each leaf buffer sized to its load (0.30 mW). A wider span would have removed more gate copies but widened the arrival spread, so the copies did not fall (`runs/clock_tree_gates.rst`).
+- Fetch hold (RTL, sequencer only, commit b5bfefb): the program SRAM stays disabled and the operation register's gate closed at loop-backs of a one-operation loop onto the word that the register already holds. The workload's program SRAM reads fell from 5,462 to 254, and the macro's power from 6.34 to 0.05 mW (T2). `make check-fetch-hold` counts reads in 26 scenarios, and the sign-off fault `fetch_hold_off` is caught by it.
+- Clock level below the gates: groups sized from each bank's enable slack, and each leaf buffer sized to its load (0.30 mW). A wider span would have removed more gate copies but widened the arrival spread (`runs/clock_tree_gates.rst`).
 - Power recovery at global route, before detailed routing, with the cells of the `st_overflow` and `irq` D cones kept out and slew and capacitance repaired after it. It showed no net saving.
-- Spare clusters added where a register lay over 200 um from the grid's clusters (every register now within 164 um), and at the status flags.
-- ECO 1: the go/no-go's wire estimate at sign-off's scaling with a measured detour, the net list behind `nets_rerouted` (the four routed nets and the fill), and its own D-pin and fill-margin targets (`runs/eco1.rst`). The cone proof reads the cell models again for cells that only the resynthesized netlist has, which stopped it on T2.
-- The base's second ECO round keeps its moves when the repair stops on GRT-0703, as it did on T2.
+- Spare clusters added where a register lay over 200 um from the grid's clusters (every register within 164 um), and at the status flags.
+- ECO 1: the go/no-go's wire estimate at sign-off's scaling with a measured detour, the net list behind `nets_rerouted`, and its own D-pin and fill-margin targets (`runs/eco1.rst`).
+- Reset handshake (RTL, reset control only, commit 4ef9b17): the fabric side arms on done low at any edge with the ports closed, so a core reset alone always ends with `in_ready` and `out_valid` open again. `make check-reset` releases core and fabric resets over the phases of both clocks and with reset-pin skew; before the fix it hung 109 of 401 core resets at `clk_fab` 40 ns and 11 of 400 at the rated clocks with 8 ns of skew, and after it none (`runs/reset.rst`). The sign-off fault `reset_armed_after_release` is caught by it.
+- Multiplier slots: the X1 partial products and Booth signs, the X2 sum and carry words and both stages' exponents and flags are placed by the slice script in the columns of the product's weights and fixed before global placement (integration notes, section Slice placement script; `runs/slots.rst`).
 
-Open against the targets that release 1.5 keeps (`runs/clock_tree_gates.rst`): sign-off's arrival spread (`clock_skew_ns`) rose from 0.359 ns to 0.393 ns (T2) and 0.387 ns (T3), the port skew from 0.154 ns to 0.182 and 0.169 ns, and the largest clock slew from 60.1 ps to 64.9 and 77.9 ps, the last at the fetch hold's own register `u_sequencer.program_current`, which has no gate and hangs on a cluster of the root tree. All are within sign-off's bars but above release 1.4's. The fill margin holds at 5% more wire capacitance by +0.002 ns (T3) against release 1.4's +0.038 ns.
+Open against the targets that release 1.5 keeps: setup on T5 (above); sign-off's arrival spread, 0.393 ns (T2) and 0.387 ns (T3) against release 1.4's 0.359 ns; the port skew, 0.182, 0.169 and 0.181 ns (T2, T3, T5, fabric clock) against 0.154 ns; the largest clock slew, 64.9, 77.9 and 74.5 ps against 60.1 ps; and the fill margin at 5% more wire capacitance, +0.002 ns on T3 against +0.038 ns. All but setup are within sign-off's bars.
 
 ## Release 1.4
 
@@ -104,10 +108,12 @@ Closed: the specification and plan with the review table, the reference model, t
 
 Open at release 1.4: nothing in `signoff/pending`. Release run R10 passed sign-off and every own check at both levels.
 
-Open at release 1.5 (section Release 1.5): the release run, which needs the record of T4's two levels first; the arrival spread, port skew and clock slew above release 1.4's on the trials; and the fill margin at 5% more wire capacitance down to +0.002 ns. Nothing is in `signoff/pending`: the power goal passed on T2 and T3, and no sign-off check failed on them.
+Open at release 1.5 (section Release 1.5): setup on the current flow's base (T5, -0.474 ns on 112 endpoints), and with it ECO 1's go/no-go, the cell sum, the record and the release run; the arrival spread, port skew and clock slew above release 1.4's on the trials; and the fill margin at 5% more wire capacitance down to +0.002 ns (T3). Nothing is in `signoff/pending`, because no limit misstates the requirements: the miss is the design's.
 
 Limits of what was checked, as the sign-off command and our scripts report them:
 
+- The reset testbench takes every synchronizer at its first edge, so it never shows a synchronizer taking its later edge, and its core resets run `clk_core` at 8.333 ns only. The two timings that still rest on the specification's minimum reset width are reasoned in the notes after review row DR20, not simulated.
+- The reference model refuses some programs that the interface specification allows: a jump or loop operation in a delay slot, a jump or loop operation at a loop end that loops back, and an enabled Z whose store_op writes no memory. The bench therefore does not cover those rules. The specification does not say what a halt at a loop end with a loop-back does; the RTL decreases the count and resumes after the halt with the loop still running.
 - Sign-off's extraction passes over fill shapes, so its setup and hold leave the block's fill out. `make fill-timing` times the filled database with the fill as grounded metal, a bound from above, in both modes, and the flow's ECO repairs against that extraction (`runs/fill.rst`). Floating fill was not extracted.
 - Sign-off's own density option stays off, since it holds TopMetal2, which the chip owns, to its 25% minimum (`rule/TM2.c`); `make density-report` judges the block's layers instead. Activ filler fits only the ring outside the rows, and Activ clears its minimum by about one point.
 - Setup holds to about 5% more wire capacitance above the block's fill, judged by a uniform factor on ECO 1's database (`runs/fill_margin.rst`, F6). TopMetal2 routing and fill over the block are the chip's and were not extracted.
