@@ -9,7 +9,9 @@ Release figures
 
 Release 1.4 is the block to integrate. Its release run R10 (commit 50693c1) built the base with spare cells (``kauai_dsp``) and ECO 1 on it (``kauai_dsp_eco1``) with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS at both levels, every own check passed on both, and ``signoff run --release`` on the same build passed at both as well (``runs/signoff.rst``). The hand-off is ECO 1's view set, ``build/views/eco1/`` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC). The base's views in ``build/views/`` describe the layers that the chip orders first; ECO 1 changes only Metal1 to Metal3 and their vias. Release 1.3 (commit 24ef667, run R7) is superseded.
 
-Release 1.5 will replace release 1.4 once it is signed off, and it is not yet. It keeps the outline, the pins and their order, the macro places and every port budget, so a chip that has placed release 1.4's block needs no change to take it: ``make abstract-compare`` holds both LEFs to release 1.4's outline and to the layer and rectangle of each of its 106 signal pins, and passed on the base of trial T3. Nothing changes at the ports (interface specification, section Sequencer). Its power on the FIR workload at the typical corner was 28.997 mW on trial T2 and 28.528 mW on T3, against release 1.4's 35.80 mW, and its static IR drop 0.087% (1.04 mV) on T3 against 0.094%. The figures below stay release 1.4's until release 1.5's release run.
+Release 1.4 has the reset fault of review row DR19: after a core reset alone, ``in_ready`` and ``out_valid`` can stay low for good, depending on the phase of the release against both clocks. The reset testbench saw no such hang at the rated clocks with both reset-pin paths equal, 11 in 400 with ``rst_core_n`` 8 ns late into the fabric side, and 109 in 401 with ``clk_fab`` at 40 ns (``runs/reset.rst``). A fabric reset does not reopen the ports, and another core reset does so only at the same odds, so a chip that takes release 1.4 must watch ``in_ready`` after each core reset and reset the core again while it stays low, or keep the two reset-pin paths matched and ``clk_fab`` at 50 MHz. Release 1.5 removes the fault.
+
+Release 1.5 will replace release 1.4 once it is signed off, and it is not yet. It keeps the outline, the pins and their order, the macro places and every port budget, so a chip that has placed release 1.4's block needs no change to take it: ``make abstract-compare`` holds both LEFs to release 1.4's outline and to the layer and rectangle of each of its 106 signal pins, and passed on the base of trial T3. Nothing changes at the ports (interface specification, section Sequencer). Its power on the FIR workload at the typical corner was 28.997 mW on trial T2, 28.528 mW on T3 and 29.998 mW on T5, against release 1.4's 35.80 mW, and its static IR drop 0.087% (1.04 mV) on T3 against 0.094%. Its latest trial, T5, with the reset fix and the multiplier slots, misses setup by 0.474 ns. The figures below stay release 1.4's until release 1.5's release run.
 
 ECO 1's figures in R10, as sign-off and our checks reported them; the base's differ only where the table says:
 

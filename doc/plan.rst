@@ -165,7 +165,7 @@ The outline is long and narrow, about 3:1, and sized for 53% utilization (synthe
 - Clocks, resets and scan pins are on the west edge, status and ``irq`` on the east edge.
 - From release 1.5 every signal pin keeps the layer and rectangle of release 1.4's abstract, because the chip has placed that block. ``flow/pins.tcl`` places them from ``runs/abstract_release_1_4.txt``, and ``make abstract-compare`` holds both LEFs of each release to it.
 - Macros have halos for the capture registers and the hold buffers on their inputs, and soft blockages keep the channel mouths open.
-- The accumulators, the multiplier pipeline registers and the pointer registers are placed by script in bit order, in columns lined up with the data pins of the SRAM that they exchange data with, and fixed before global placement. Alternate bits take alternate rows because a scan flip-flop is wider than the pin pitch. Each must lie within 5 um of its slot after detailed placement.
+- The accumulators, the multiplier pipeline registers and the pointer registers are placed by script in bit order, in columns lined up with the data pins of the SRAM that they exchange data with, and fixed before global placement. The X1 and X2 registers follow the product's weights, in the columns of the product mantissa bits that their sums reach, with weights below the mantissa continuing west under the program SRAM. Alternate bits take alternate rows because a scan flip-flop is wider than the pin pitch. Each must lie within 5 um of its slot after detailed placement.
 
 The core size is derived from the first synthesis and fixed at RTL freeze. The derivation and the figures are in ``runs/``.
 
