@@ -82,4 +82,25 @@ T5's final database held every slot (``CHECK_DB=build/flow/7_final.odb``):
    PASS slots: 1153 registers, worst 0.00 um
    PASS size: 32047 cells, +6.8% against 30000
 
-But T5 missed setup at sign-off by 0.474 ns on 112 endpoints, where T4, with the old table and the RTL before the reset fix, ended at +0.26 ns with the fill (``signoff.rst``, section Release 1.5 trials). One Z address register was placed 300 um from its logic, and on the accumulate loop the capture clock arrives 0.47 ns before the launch clock. Whether the slots cause either was not isolated: build T6 takes commit 4ef9b17, the same RTL with the old table, through the same stages.
+But T5 missed setup at sign-off by 0.474 ns on 112 endpoints, where T4, with the old table and the RTL before the reset fix, ended at +0.26 ns with the fill (``signoff.rst``, section Release 1.5 trials). One Z address register was placed 300 um from its logic, and on the accumulate loop the capture clock arrives 0.47 ns before the launch clock. Build T6 takes commit 4ef9b17, the same RTL with the old table and the old 15% Metal5 margin, through the same stages. At global route, where both runs repair setup against the global routes, the slots cost about 0.4 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - T6, old table
+     - T5, new table
+   * - endpoints failing the 0.3 ns margin before repair
+     - 666
+     - 610
+   * - worst slack after the setup repairs
+     - +0.302 ns, none under the margin
+     - -0.114 ns at ``z_address[9]``, 119 under the margin
+   * - worst slack after power recovery
+     - +0.153 ns at ``u_store.p_exponent[8]``
+     - -0.218 ns at ``s_address[4]``
+   * - extra iterations to clear overflow
+     - 11
+     - 9, with the 5% Metal5 margin
+
+T5 went on into detailed routing from that global route. It should have stopped there, since its slack was already below zero at the stage that the flow judges ideas at.
