@@ -468,34 +468,34 @@ Slice placement script
      - 43, weights 5 to 47
      - weight columns
      - product weight 5 to 47
-     - 20
+     - 40
    * - X2 carry ``u_datapath.u_multiplier.x2_carry``
      - 42, weights 5 and 7 to 47
      - weight columns
      - product weight 5 to 47
-     - 22
+     - 42
    * - X2 exponent and flags ``x2_exponent``, ``x2_zero``, ``x2_saturated``, ``x2_negative``
      - 11
      - ``u_coef_ram1``
      - ``A_DOUT[0]`` to ``[10]``
-     - 20
+     - 40
    * - X1 exponent and flags ``x1_exponent``, ``x1_zero``, ``x1_saturated``, ``x1_negative``
      - 11
      - ``u_coef_ram1``
      - ``A_DOUT[0]`` to ``[10]``
-     - 22
+     - 42
    * - X1 partial product of Booth digit d ``u_datapath.u_multiplier.x1_partial``
      - 13 x 25, less bits 23 and 24 of digit 12
      - weight columns
      - product weight 2d to 2d + 24
-     - 25 + 3d
+     - 45 + 3d
    * - X1 sign of Booth digit d ``u_datapath.u_multiplier.x1_negative_digit``
      - 11, digits 0 to 10
      - weight columns
      - product weight 2d
-     - 28 + 3d, with digit d + 1
+     - 48 + 3d, with digit d + 1
 
-Each 40-bit accumulator and the product thus run west to east in bit order, mantissa under ``u_coef_ram0`` and exponent under the first columns of ``u_coef_ram1``. The multiplier's X1 and X2 registers follow the product's weights. Weight w takes the column of product mantissa bit w - 17, which is ``u_coef_ram0`` pin w - 17 from weight 17 and ``u_prog_ram`` pin w + 47 below it, so each partial product bit stands over the carry-save column that adds it and each sum and carry bit over the final adder bit that takes it. Each Booth digit takes a row pair and leaves the next row free for the tree, and the sign of digit d sits in the rows of digit d + 1, where weight 2d is free. Synthesis drops the constant bits 23 and 24 of the last digit, the signs of digits 11 and 12 and carry bit 6, and the script stops if any group finds a different number of registers. Their tag and accumulator select bits are control and are left to the placer.
+Each 40-bit accumulator and the product thus run west to east in bit order, mantissa under ``u_coef_ram0`` and exponent under the first columns of ``u_coef_ram1``. The multiplier's X1 and X2 registers follow the product's weights. Weight w takes the column of product mantissa bit w - 17, which is ``u_coef_ram0`` pin w - 17 from weight 17 and ``u_prog_ram`` pin w + 47 below it, so each partial product bit stands over the carry-save column that adds it and each sum and carry bit over the final adder bit that takes it. The block starts at row 40, so rows 14 to 39 under the coefficient banks and rows 20 to 39 under the pointers stay free for the logic of the accumulate loop and of the address unit. Each Booth digit takes a row pair and leaves the next row free for the tree, and the sign of digit d sits in the rows of digit d + 1, where weight 2d is free. Synthesis drops the constant bits 23 and 24 of the last digit, the signs of digits 11 and 12 and carry bit 6, and the script stops if any group finds a different number of registers. Their tag and accumulator select bits are control and are left to the placer.
 
 Slots
 -----

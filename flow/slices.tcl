@@ -50,23 +50,26 @@ foreach index {0 1 2 3} {
 # digit's sign and carry bit 6, and sign bit i of digit i goes with the
 # next digit, whose row has weight 2i free. Exponents and flags follow the
 # product exponent under u_coef_ram1. Scalar flags capture an empty bit.
+# The block starts at row 40, so rows 14 to 39 under the coefficient banks
+# and 20 to 39 under the pointers stay free for the accumulate loop's and
+# the address unit's logic.
 set multiplier {u_datapath\.u_multiplier\.%s}
 lappend slices \
-    [list x2_sum [format $multiplier {x2_sum\[(\d+)\]}] 5 47 weight - 5 43 20] \
-    [list x2_carry_low [format $multiplier {x2_carry\[(\d+)\]}] 5 5 weight - 5 1 22] \
-    [list x2_carry [format $multiplier {x2_carry\[(\d+)\]}] 7 47 weight - 7 41 22] \
-    [list x2_exponent [format $multiplier {x2_exponent\[(\d+)\]}] 0 7 u_coef_ram1 A_DOUT 0 8 20] \
-    [list x2_zero [format $multiplier {x2_zero()}] 0 0 u_coef_ram1 A_DOUT 8 1 20] \
-    [list x2_saturated [format $multiplier {x2_saturated()}] 0 0 u_coef_ram1 A_DOUT 9 1 20] \
-    [list x2_negative [format $multiplier {x2_negative()}] 0 0 u_coef_ram1 A_DOUT 10 1 20] \
-    [list x1_exponent [format $multiplier {x1_exponent\[(\d+)\]}] 0 7 u_coef_ram1 A_DOUT 0 8 22] \
-    [list x1_zero [format $multiplier {x1_zero()}] 0 0 u_coef_ram1 A_DOUT 8 1 22] \
-    [list x1_saturated [format $multiplier {x1_saturated()}] 0 0 u_coef_ram1 A_DOUT 9 1 22] \
-    [list x1_negative [format $multiplier {x1_negative()}] 0 0 u_coef_ram1 A_DOUT 10 1 22]
+    [list x2_sum [format $multiplier {x2_sum\[(\d+)\]}] 5 47 weight - 5 43 40] \
+    [list x2_carry_low [format $multiplier {x2_carry\[(\d+)\]}] 5 5 weight - 5 1 42] \
+    [list x2_carry [format $multiplier {x2_carry\[(\d+)\]}] 7 47 weight - 7 41 42] \
+    [list x2_exponent [format $multiplier {x2_exponent\[(\d+)\]}] 0 7 u_coef_ram1 A_DOUT 0 8 40] \
+    [list x2_zero [format $multiplier {x2_zero()}] 0 0 u_coef_ram1 A_DOUT 8 1 40] \
+    [list x2_saturated [format $multiplier {x2_saturated()}] 0 0 u_coef_ram1 A_DOUT 9 1 40] \
+    [list x2_negative [format $multiplier {x2_negative()}] 0 0 u_coef_ram1 A_DOUT 10 1 40] \
+    [list x1_exponent [format $multiplier {x1_exponent\[(\d+)\]}] 0 7 u_coef_ram1 A_DOUT 0 8 42] \
+    [list x1_zero [format $multiplier {x1_zero()}] 0 0 u_coef_ram1 A_DOUT 8 1 42] \
+    [list x1_saturated [format $multiplier {x1_saturated()}] 0 0 u_coef_ram1 A_DOUT 9 1 42] \
+    [list x1_negative [format $multiplier {x1_negative()}] 0 0 u_coef_ram1 A_DOUT 10 1 42]
 for {set digit 0} {$digit < 13} {incr digit} {
     set low [expr {25 * $digit}]
     set high [expr {$digit == 12 ? $low + 22 : $low + 24}]
-    set row [expr {25 + 3 * $digit}]
+    set row [expr {45 + 3 * $digit}]
     lappend slices [list x1_digit$digit [format $multiplier {x1_partial\[(\d+)\]}] $low $high weight - [expr {2 * $digit}] 25 $row]
     if {$digit < 11} {
         lappend slices [list x1_sign$digit [format $multiplier {x1_negative_digit\[(\d+)\]}] $digit $digit weight - [expr {2 * $digit}] 1 [expr {$row + 3}]]
