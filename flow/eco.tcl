@@ -69,6 +69,26 @@ foreach net [$block getNets] {
 set_dont_touch [lmap net $trunk {get_nets [$net getName]}]
 puts "ECO: [llength $trunk] clock trunk nets"
 
+# GRT-0703
+# The setup repair can stop inside the incremental global route with
+# GRT-0703, a global route that no longer reaches its pin: on trial T2 in
+# the second round, and on the first round of the build with the multiplier
+# slots from row 40, after 760 moves that had held the worst slack at
+# +0.123 ns for the last 350. A repair that stops on it keeps the moves made
+# so far and says so, and the rest of the round runs. The second round
+# wraps the repair itself (flow/eco2.tcl), so this wrapper stands aside.
+if {[info commands repair_timing_all_moves] eq ""} {
+    rename repair_timing repair_timing_all_moves
+    proc repair_timing {args} {
+        if {[catch {repair_timing_all_moves {*}$args} message]} {
+            if {![string match *GRT-0703* $message]} {
+                error $message
+            }
+            puts "ECO: repair_timing $args stopped on GRT-0703, moves so far kept"
+        }
+    }
+}
+
 # REPAIR
 # Slew, capacitance and fanout first, then setup and hold. The repair judges
 # slew at the driver and sign-off at the loads, and on the long nets into
