@@ -1,3 +1,3 @@
 # Written by make base-cells (scripts/base_cells.tcl) from the base's final database.
-instances 91460
-sha256 e3e6e432ca928269b45234dcf099c53f7acfe7c810029f46144363dbe341ee2e
+instances 91134
+sha256 b2710def612437fa83c603990acfff7004def60dadd4d361a16d24a8173c6893
