@@ -73,10 +73,38 @@ puts "ECO: [llength $trunk] clock trunk nets"
 # The setup repair can stop inside the incremental global route with
 # GRT-0703, a global route that no longer reaches its pin: on trial T2 in
 # the second round, and on the first round of the build with the multiplier
-# slots from row 40, after 760 moves that had held the worst slack at
+# slots from row 40, after 760 iterations that had held the worst slack at
 # +0.123 ns for the last 350. A repair that stops on it keeps the moves made
-# so far and says so, and the rest of the round runs. The second round
-# wraps the repair itself (flow/eco2.tcl), so this wrapper stands aside.
+# so far and says so, and the rest of the round runs. The move that it was
+# making can leave new buffers with no signal pin connected (two on that
+# build, which sign-off's undriven check caught), so every cell without a
+# connected signal pin is then deleted. Spare cells are don't-touch or keep
+# their tied inputs, and fill cells have no signal pins, so neither is
+# touched. The second
+# round wraps the repair itself (flow/eco2.tcl) and calls the same cleanup.
+proc remove_unconnected_cells {} {
+    set unconnected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} continue
+        set signal_pins 0
+        set connected 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            incr signal_pins
+            if {[$iterm getNet] ne "NULL"} {
+                incr connected
+            }
+        }
+        if {$signal_pins > 0 && $connected == 0} {
+            lappend unconnected $inst
+        }
+    }
+    set names [lmap inst $unconnected {$inst getName}]
+    foreach inst $unconnected {
+        odb::dbInst_destroy $inst
+    }
+    puts "ECO: [llength $names] cells without a connected signal pin deleted: $names"
+}
 if {[info commands repair_timing_all_moves] eq ""} {
     rename repair_timing repair_timing_all_moves
     proc repair_timing {args} {
@@ -85,6 +113,7 @@ if {[info commands repair_timing_all_moves] eq ""} {
                 error $message
             }
             puts "ECO: repair_timing $args stopped on GRT-0703, moves so far kept"
+            remove_unconnected_cells
         }
     }
 }

@@ -7,8 +7,9 @@ set eco_output 7_eco2
 # route that no longer reaches its pin, at +0.223 ns, and again at +0.220 ns
 # without pin swaps. The round repairs setup without pin swaps, as it ran
 # then, and a repair that stops on GRT-0703 keeps the moves made so far and
-# says so. The pass without buffering, hold repair and the reroute of every
-# changed net follow, and sign-off judges the result.
+# says so, and the cells that the stopped move left unconnected are deleted
+# (flow/eco.tcl). The pass without buffering, hold repair and the reroute of
+# every changed net follow, and sign-off judges the result.
 rename repair_timing repair_timing_all_moves
 proc repair_timing {args} {
     if {"-setup" in $args} {
@@ -19,6 +20,7 @@ proc repair_timing {args} {
             error $message
         }
         puts "ECO round 2: repair_timing $args stopped on GRT-0703, moves so far kept"
+        remove_unconnected_cells
     }
 }
 
