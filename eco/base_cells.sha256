@@ -1,3 +1,3 @@
 # Written by make base-cells (scripts/base_cells.tcl) from the base's final database.
-instances 91134
-sha256 b2710def612437fa83c603990acfff7004def60dadd4d361a16d24a8173c6893
+instances 91136
+sha256 8254685d271a276069055b355e907579e9804de568ec002f88f1812e53ea3839
