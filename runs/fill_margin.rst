@@ -142,3 +142,19 @@ Run F6 ran ``scripts/fill_margin.tcl`` with the arguments of ``make fill-margin`
    FILL MARGIN factor 1.10 endpoints: 40 under 0.0 ns, 130 under 0.1 ns, 212 under 0.2 ns, 253 under 0.25 ns, 490 under 0.4 ns
 
 Setup now holds to about 5% more wire capacitance above the filled block, against about 3% on R7, since the second ECO round left 0.158 ns more slack with the fill counted. The base's database was not run; its fill timing equals ECO 1's at factor 1.00.
+
+Release 1.5
+===========
+
+``make eco1-fill-margin`` ran on ECO 1's final database of trial T9 (commit b5d7698), the build that the release run R12 rebuilt to the same base cell sum; R12's ``make signoff`` runs the same target on its own build:
+
+::
+
+   FILL MARGIN factor 1.00: setup 0.221 ns (slow), hold 0.076 ns (fast)
+   FILL MARGIN factor 1.02: setup 0.174 ns (slow), hold 0.077 ns (fast)
+   FILL MARGIN factor 1.05: setup 0.056 ns (slow), hold 0.078 ns (fast)
+   FILL MARGIN factor 1.10: setup -0.170 ns (slow), hold 0.080 ns (fast)
+   FILL MARGIN factor 1.20: setup -0.621 ns (slow), hold 0.079 ns (fast)
+   FILL MARGIN factor 1.10 endpoints: 29 under 0.0 ns, 260 under 0.1 ns, 547 under 0.2 ns, 647 under 0.25 ns, 875 under 0.4 ns
+
+Setup still holds to about 5% more wire capacitance above the filled block (+0.056 ns, against +0.038 ns in release 1.4's F6) and fails at 10%.

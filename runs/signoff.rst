@@ -601,3 +601,27 @@ T5 (commit 87a25f1, documents to 8403a08) carries the reset fix (``reset.rst``) 
 The flow's own timing of the final database, on its extraction scaled as sign-off scales it, found the same failures. The worst is a single register: ``z_address[9]`` was placed at (821, 272) um, about 300 um east of the other Z address bits (390 to 530 um), and its last gate, an ``sg13g2_nand4_1`` at (545, 284) um, drives 80 fF of wire into it (1.2 ns). The other misses are 46 accumulator mantissa bits (at worst -0.11 ns on the flow's timing) and the ``st_overflow`` D pin, all on the accumulate loop. On that loop the launching exponent register hangs on a gate copy that drives two leaf buffers (0.30 ns through the gate) and the capturing mantissa register on one that drives one (0.16 ns), and the two branches part at the root, so the capture clock arrives 0.47 ns before the launch clock. Both ECO rounds ran and left -0.54 ns (flow timing after the second). Setup at the final stage before them was -0.84 ns, against T4's +0.26 ns with the fill at its last stage.
 
 T5 misses setup, so it cannot be release 1.5's base, and ECO 1's go/no-go was not run on it: its ``st_overflow`` D pin is already below zero. The release run R11, one ``make signoff`` of 8403a08 in a clean clone beside the locked files, was started at 06:26 UTC while T5 was in its ECO stage and was stopped in its detailed routing at about 07:04, once T5's setup was known, since the same commit would give the same base. It gave no result.
+
+T8 (commit 4429ffa, with the ECO stage of 88afb02) moved the multiplier block to row 40 (``slots.rst``) and was built in an empty build folder. Its final database held +0.21 ns of setup with the fill as grounded metal, and ECO 1's go/no-go gave GO with ``spare_57_or2`` (``eco1.rst``). ``signoff run --record`` of both levels then ran from two more clones on its build. Each failed one item, at both levels:
+
+::
+
+   FAIL  structure    5 of 6 items passed, 48 s
+           fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": wire17657.A, wire17671.A
+
+The two buffers had been left in the ECO stage's first round with neither pin connected: each setup pass stopped on GRT-0703 in the middle of a move and kept the moves before it. Every other group that finished before the runs were stopped passed, ``slack`` 30 of 30 and ``frozen`` 13 of 13 among them. Commit 850f95b deletes such cells after a stopped repair, don't-touch spares aside, and the runs were stopped so that the ECO stage could run again in the same build folder.
+
+T9 (commit 850f95b) ran the ECO stage again in T8's build folder, with the cleanup: each of the first round's two setup passes stopped on GRT-0703 as in T8, and each deleted the one buffer that its stopped move had left unconnected (``wire17657``, then ``wire17671``). The final database held +0.22 ns of setup and +0.08 ns of hold with the fill as grounded metal. The base cell sum was written from it (commit af55c23, 91,136 instances), and ECO 1's go/no-go gave GO with ``spare_57_or2`` (``eco1.rst``). From two clones of af55c23 on T9's build, ``signoff run --record --only design,size,bench,placement,structure,parasitics,slack,routing,power,exceptions,sdc,constrained,clocks,electrical,corners,goals`` (with ``frozen`` for ECO 1) passed every group that it ran at both levels and wrote the figures of ``runs/signoff.csv`` (commit b5d7698):
+
+::
+
+   figures: bench_fir128_cycles_per_output=130 synth_cells=24832 die_area_um2=1.8875e+06 core_area_um2=1.8184e+06 cell_area_um2=5.2667e+05 wire_length_um=2.776e+06 power_mw=30.262 period_ns=8.333 setup_slack_ns=0.2923 hold_slack_ns=0.055436 timed_endpoints=17039 exceptions=16 excepted_endpoints=376 max_delays_ns=8
+
+``signoff run --release`` of both levels then ran on T9's build from the same two clones at b5d7698, from 20:51:43 to 21:08:45 UTC, and gave **SIGNOFF PASS** at both:
+
+::
+
+   SIGNOFF PASS kauai_dsp: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS kauai_dsp_eco1: 32 passed; not applicable: rebuilt, levels
+
+Among their items: ``record`` 16 of 16 at both levels; ``faults`` 2 of 2 on the base (``fetch_hold_off`` and ``reset_armed_after_release``) and on ECO 1 (``eco1_irq_without_overflow``, ``eco1_spare_on_st_error``); ``goals`` with 30.262 mW against at most 30.4; ``frozen`` 13 of 13 with no cell added, removed, moved or resized and 5 nets rerouted; static IR drop 0.123% (1.47 mV, VDD) and 0.096% (VSS); DRC, LVS (91,136 instances, 32,282 nets, 108 ports) and antennas clean, the SRAMs as black boxes, and the kit's extra rules left out, as the command does for a release of over 10,000 cells; coverage 100% of lines and 98.8% of branches; mutants 30 of 30 and 20 of 20. Clocks: port skew 0.148 ns (``clk_core``) and 0.118 ns (``clk_fab``) at the slow corner, largest clock slew 45.3 ps, arrival spread 0.433 ns. The worst setup path runs from ``u_address_unit.step[17]`` to ``pointer[230]`` (+0.292 ns), and the worst hold path from ``scan_in[0]`` to the scan input of ``step[22]`` (+0.055 ns).

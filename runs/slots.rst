@@ -104,3 +104,38 @@ But T5 missed setup at sign-off by 0.474 ns on 112 endpoints, where T4, with the
      - 9, with the 5% Metal5 margin
 
 T5 went on into detailed routing from that global route. It should have stopped there, since its slack was already below zero at the stage that the flow judges ideas at.
+
+Multiplier block from row 40
+============================
+
+In T5 the X1 and X2 block began at row 20, right below the pointers and four rows below the last accumulator, so the logic of the accumulate loop and of the address unit had to sit around or beyond it. T7, a build of a scratch clone, moved the whole block 20 rows deeper: X2 sum, exponents and flags from row 40, X2 carry and X1 exponents and flags from row 42, Booth digit d from row 45 + 3d and its sign three rows further. Rows 14 to 39 under the coefficient banks and 20 to 39 under the pointers are then free for that logic. T7 read 0.00 ns at global placement, found nothing to repair at placement, and at global route reached +0.222 ns after the setup repairs and +0.112 ns after power recovery, against T6's +0.302 and +0.153 ns with the old table and T5's -0.114 and -0.218 ns. The session ended in T7's detailed routing.
+
+Commit 4429ffa puts T7's rows into the slice table, and T8 built it from an empty build folder, with the ECO stage of commit 88afb02:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T8
+   * - global placement, and the setup repair at placement
+     - 0.00 ns; no setup violations found
+   * - after the clock tree and its repair
+     - +0.10 ns setup, +0.04 ns hold
+   * - global route: after the setup repairs, after power recovery
+     - +0.222 ns (47 endpoints under the 0.3 ns margin, worst ``accumulator[3].mantissa[10]``), +0.112 ns at ``u_store.w_data[24]``
+   * - global route: the stage's report after slew, hold and antenna repair, with global-route parasitics
+     - -0.27 ns at ``pointer[111]``, the top bit of a pointer increment; 12 extra iterations, no overflow, Metal5 at 40.26%
+   * - final database before the ECO, fill as grounded metal
+     - -1.10 ns, with 234 slew violations up to 2.70 ns; -0.549 ns once the ECO had repaired them
+   * - ECO round 1
+     - both setup passes stopped on GRT-0703, the first after 760 iterations at +0.123 ns by its estimate and the second, without buffering, at +0.158 ns; each kept its moves (commit 88afb02), and 2,026 nets were rerouted; +0.10 ns extracted, fill as grounded metal
+   * - ECO round 2, final database, fill as grounded metal
+     - +0.21 ns setup, +0.08 ns hold; 356 nets rerouted
+
+The floorplan check on T8's final database (``CHECK_DB=build/flow/7_final.odb``):
+
+::
+
+   PASS scan: 8 chains (clk_core 504, 504, 505, 504, 504, 505; clk_fab 313, 314), 3653 of 3653 flip-flops
+   PASS slots: 1153 registers, worst 0.00 um
+   PASS size: 32102 cells, +7.0% against 30000
