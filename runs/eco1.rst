@@ -486,6 +486,39 @@ ECO 1 was then routed and extracted, and ``make eco1-pins`` on T4 read:
 
 The worst path into ``irq`` now comes through the old ``irq`` cone and the or2's A pin, projected at +0.301 ns and routed at +0.274 ns, 0.027 ns under the projection and inside the 0.05 ns bar. ECO 1's own list again holds the four nets and the fill (10 base shapes gone, 3 new). No sign-off has run on T4.
 
+Release 1.5 base
+================
+
+The base of release 1.5 (trial T9, commit 850f95b, with the multiplier block from row 40 and the reset fix) gave, on ``make eco1``:
+
+::
+
+   ECO1 GO clock gate: both registers are clocked by u_status.u_flag_gate.u_cell
+   ECO1 slack with fill: 0.964 ns at u_status.irq$_SDFF_PN0_/D
+   ECO1 slack with fill: 0.514 ns at u_status.st_overflow$_SDFF_PN0_/D
+   ECO1 spare: spare_57_or2, 63.2 um of Manhattan wire
+   ECO1 detour: 1.049, routed over Manhattan length of 2931 two-pin nets
+   ECO1 what-if, old irq path through spare_57_or2/A: 0.141 ns estimated cost, 0.823 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path through spare_57_or2/B into irq: 0.154 ns estimated cost, 0.360 ns projected with fill (bar 0.05 ns)
+   ECO1 what-if, st_overflow path: 0.025 ns estimated cost, 0.489 ns projected with fill (bar 0.05 ns)
+   ECO1 GO: every projected slack is above the bar
+   ECO1 routed _00490_: 28.5 um of wire on Metal1, Metal2, Metal3, Via1, Via2
+   ECO1 routed _00491_: 29.9 um of wire on Metal1, Metal2, Metal3, Via1, Via2
+   ECO1 routed eco1_irq_next: 14.4 um of wire on Metal1, Metal2, Via1
+   ECO1 routed spare_57_tie_1_low: 12.3 um of wire on Metal1, Metal2, Metal3, Via1, Via2
+   ECO1 fill change: 9 base shapes gone, 10 new, 1 of the gone under the new wiring
+   ECO1 nets for sign-off's count: 5 (build/eco1/eco1_nets.txt)
+
+T8, the build before it, had given the same spare and a projection of +0.363 ns. ``make eco1-pins`` on T9's build then read:
+
+::
+
+   ECO1 PINS eco1 irq D setup with fill 0.362 ns (slow) from u_datapath.u_accumulator.accumulator[3].exponent[2]$_DFF_P_/Q
+   ECO1 PINS eco1 st_overflow D setup with fill 0.487 ns (slow) from u_datapath.u_accumulator.accumulator[3].exponent[2]$_DFF_P_/Q
+   PASS eco1 pins: build/eco1/pins/report.txt
+
+The new ``irq`` path, projected at +0.360 ns, was routed at +0.362 ns with the fill. The release run R12 rebuilt this base, found it equal to the committed cell sum and made ECO 1 on it again (``signoff.rst``).
+
 Checks seen to fail
 ===================
 
