@@ -7,39 +7,50 @@ The tile is delivered as one hard macro, ``kauai_dsp``, which sits between the c
 Release figures
 ===============
 
-Release 1.4 is the block to integrate. Its release run R10 (commit 50693c1) built the base with spare cells (``kauai_dsp``) and ECO 1 on it (``kauai_dsp_eco1``) with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS at both levels, every own check passed on both, and ``signoff run --release`` on the same build passed at both as well (``runs/signoff.rst``). The hand-off is ECO 1's view set, ``build/views/eco1/`` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC). The base's views in ``build/views/`` describe the layers that the chip orders first; ECO 1 changes only Metal1 to Metal3 and their vias. Release 1.3 (commit 24ef667, run R7) is superseded.
+Release 1.5 is the block to integrate. Its release run R12 built the base with spare cells (``kauai_dsp``) and ECO 1 on it (``kauai_dsp_eco1``) with one ``make signoff`` from an empty build folder and gave SIGNOFF PASS at both levels, and every own check passed on both, the base's abstract comparison and spare-cell distances by hand after the run; ``signoff run --release`` passed at both levels on the build of trial T9, which R12 rebuilt to the same cell sum (``runs/signoff.rst``). The hand-off is ECO 1's view set, ``build/views/eco1/`` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC). The base's views in ``build/views/`` describe the layers that the chip orders first; ECO 1 changes only Metal1 to Metal3 and their vias. Release 1.4 (commit 50693c1, run R10) is superseded.
 
 Release 1.4 has the reset fault of review row DR19: after a core reset alone, ``in_ready`` and ``out_valid`` can stay low for good, depending on the phase of the release against both clocks. The reset testbench saw no such hang at the rated clocks with both reset-pin paths equal, 11 in 400 with ``rst_core_n`` 8 ns late into the fabric side, and 109 in 401 with ``clk_fab`` at 40 ns (``runs/reset.rst``). A fabric reset does not reopen the ports, and another core reset does so only at the same odds, so a chip that takes release 1.4 must watch ``in_ready`` after each core reset and reset the core again while it stays low, or keep the two reset-pin paths matched and ``clk_fab`` at 50 MHz. Release 1.5 removes the fault.
 
-Release 1.5 will replace release 1.4 once it is signed off, and it is not yet. It keeps the outline, the pins and their order, the macro places and every port budget, so a chip that has placed release 1.4's block needs no change to take it: ``make abstract-compare`` holds both LEFs to release 1.4's outline and to the layer and rectangle of each of its 106 signal pins, and passed on the base of trial T3. Nothing changes at the ports (interface specification, section Sequencer). Its power on the FIR workload at the typical corner was 28.997 mW on trial T2, 28.528 mW on T3 and 29.998 mW on T5, against release 1.4's 35.80 mW, and its static IR drop 0.087% (1.04 mV) on T3 against 0.094%. Its latest trial, T5, with the reset fix and the multiplier slots, misses setup by 0.474 ns. The figures below stay release 1.4's until release 1.5's release run.
+Release 1.5 keeps release 1.4's outline, pins and their order, macro places and every port budget, so a chip that has placed release 1.4's block needs no change to take it: ``make abstract-compare`` holds both LEFs to release 1.4's outline and to the layer and rectangle of each of its 106 signal pins, and passed on T9's build. Nothing changes at the ports (interface specification, section Sequencer). The table below gives release 1.5's figures beside release 1.4's. The sections on power, on port timing and on the margin for the chip's TopMetal2 further down give release 1.4's figures from R10 where they do not name release 1.5.
 
-ECO 1's figures in R10, as sign-off and our checks reported them; the base's differ only where the table says:
+ECO 1's figures in R12 and in R10, as sign-off and our checks reported them; the base's differ only where the table says:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - R10, ECO 1
+     - R12, ECO 1
    * - setup at the slow corner, ``clk_core`` at 8.333 ns
      - +0.305 ns (sign-off, without fill), +0.231 ns (fill as grounded metal)
+     - +0.292 ns (sign-off, without fill), +0.221 ns on the base with fill as grounded metal
    * - hold, fast and slow corner
      - +0.052 ns, +0.142 ns (sign-off); +0.059 ns at the fast corner with the fill
+     - +0.055 ns, +0.111 ns (sign-off); +0.076 ns at the fast corner on the base with the fill
    * - port skew, clock slew, clock skew
      - 0.154 ns, 60 ps, 0.359 ns
+     - 0.148 ns, 45 ps, 0.433 ns
    * - clock arrival at the slow corner (sign-off's figure ``clock_arrival``)
      - ``clk_core`` 2.011 ns, ``clk_fab`` 1.740 ns
+     - ``clk_core`` 2.036 ns, ``clk_fab`` 1.780 ns
    * - placed cells, cell area, utilization
      - 30,824 (1,008 of them spares), 515,328 um2, 62.9%
+     - 32,100 (1,044 of them spares), 526,675 um2, 63.5%
    * - wire length, vias
      - 2,319,710 um (the base 2,319,610 um), 239,660
+     - 2,776,009 um (the base 2,775,972 um), 261,798
    * - power on the FIR workload (typical corner, an estimate)
      - 35.80 mW (12.12 mW clock, 9.01 mW SRAMs)
+     - 30.26 mW (11.87 mW clock, 2.71 mW SRAMs)
    * - static IR drop (an estimate)
      - 0.094% (1.13 mV)
+     - 0.123% (1.47 mV)
    * - DRC, LVS, router, antennas
      - clean, with the fill
-   * - setup with 2% and 5% more wire capacitance above the block's fill (``scripts/fill_margin.tcl``, run F6)
+     - clean, with the fill
+   * - setup with 2% and 5% more wire capacitance above the block's fill (``scripts/fill_margin.tcl``, run F6; release 1.5, ``make eco1-fill-margin``)
      - +0.163 ns, +0.038 ns
+     - +0.174 ns, +0.056 ns (``make eco1-fill-margin`` on T9's ECO 1, which R12 rebuilt)
 
 Pins
 ====

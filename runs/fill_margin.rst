@@ -1,6 +1,6 @@
-=====================
+==========================
 Margin for the chip's fill
-=====================
+==========================
 
 The block carries no fill (``runs/density.rst``), so the chip's fill step will place fill inside the outline, and that fill adds wire capacitance that the block's sign-off extraction did not contain. ``make fill-margin`` (``scripts/fill_margin.tcl``) times the final database in the functional mode with every wire capacitance raised by a factor, on top of the flow's extraction scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one). Each factor runs in a session of its own. A uniform factor on every net is a simple stand-in for fill, whose real effect depends on the chip's fill rules and differs from net to net.
 

@@ -625,3 +625,45 @@ T9 (commit 850f95b) ran the ECO stage again in T8's build folder, with the clean
    SIGNOFF PASS kauai_dsp_eco1: 32 passed; not applicable: rebuilt, levels
 
 Among their items: ``record`` 16 of 16 at both levels; ``faults`` 2 of 2 on the base (``fetch_hold_off`` and ``reset_armed_after_release``) and on ECO 1 (``eco1_irq_without_overflow``, ``eco1_spare_on_st_error``); ``goals`` with 30.262 mW against at most 30.4; ``frozen`` 13 of 13 with no cell added, removed, moved or resized and 5 nets rerouted; static IR drop 0.123% (1.47 mV, VDD) and 0.096% (VSS); DRC, LVS (91,136 instances, 32,282 nets, 108 ports) and antennas clean, the SRAMs as black boxes, and the kit's extra rules left out, as the command does for a release of over 10,000 cells; coverage 100% of lines and 98.8% of branches; mutants 30 of 30 and 20 of 20. Clocks: port skew 0.148 ns (``clk_core``) and 0.118 ns (``clk_fab``) at the slow corner, largest clock slew 45.3 ps, arrival spread 0.433 ns. The worst setup path runs from ``u_address_unit.step[17]`` to ``pointer[230]`` (+0.292 ns), and the worst hold path from ``scan_in[0]`` to the scan input of ``step[22]`` (+0.055 ns).
+
+Release 1.5: run R12
+====================
+
+R12 cloned 850f95b beside the locked files, linked an empty build folder under /var/cache and ran ``make signoff`` once, from 19:39:31 UTC on 2026-12-22, at 8 threads. The clone was moved forward twice with ``git pull`` while its flow ran: to af55c23 (the base cell sum from T9) in its routing stages, and to b5d7698 (the record from T9) in its ECO stage. Neither commit changes a script, constraint or RTL file, and T9 had built the same stages from the same files. Beside it ran T9's ECO stage, T9's ``--record`` and ``--release`` runs and own checks, T9's layout pictures, and ``.ci/run`` twice.
+
+R12's base matched the committed cell sum (``PASS base cells: the database matches eco/base_cells.sha256``), the cone proof passed, and ECO 1's go/no-go gave GO as on T9. Sign-off then gave:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2278 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 56 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_dsp_eco1: 32 passed; not applicable: rebuilt, levels
+   PASS  drc          3 of 3 items passed, 2324 s
+   PASS  faults       2 of 2 items passed, 310 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_dsp: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its DRC ran the kit's main and extra rules, and every figure equals T9's. The own checks that followed in the run passed at both levels:
+
+::
+
+   PASS scan: 8 chains (clk_core 504, 504, 505, 504, 504, 505; clk_fab 313, 314), 3653 of 3653 flip-flops
+   PASS slots: 1153 registers, worst 0.00 um
+   PASS size: 32100 cells, +7.0% against 30000
+   SCAN SHIFT PASS
+   XCHECK PASS
+   views check (slow): all passed
+   views check (fast): all passed
+   FILL TIMING func: setup 0.221 ns (slow) at u_datapath.u_accumulator.accumulator[3].mantissa[10]$_DFF_P_/D, hold 0.076 ns (fast) at u_prog_ram.u_macro/A_DIN[10]
+   FILL TIMING shift: setup 5.330 ns (slow) at u_output_fifo.read_data[16]$_DFF_P_/D, hold 0.076 ns (fast) at u_prog_ram.u_macro/A_DIN[10]
+   BUFFER CHAINS: 0 delay-only chains, 0 buffers
+   PASS density: every layer of the block within its bounds
+   PASS eco1 nets: 5 nets listed, bound 5
+   ECO1 PINS eco1 irq D setup with fill 0.362 ns (slow) from u_datapath.u_accumulator.accumulator[3].exponent[2]$_DFF_P_/Q
+   PASS eco1 pins: build/eco1/pins/report.txt
+
+Moving the clone forward to the new cell sum had a side effect that the run showed. The top ``make`` had keyed ECO 1's stage on the cell sum that the clone held at the start, T8's. The sub-makes of the own checks, started after the pull, keyed it on T9's sum, found no stamp for that key, and began to make ECO 1 again on the same base: ``eco1-nets`` in ECO 1's checks and ``abstract-compare`` in the base's, side by side in one build folder. The ``abstract-compare`` sub-make was stopped by hand at 22:25, before its ECO 1 stage, so that two ECO 1 runs would not write the same files, and that ended the base's own checks with ``abstract-compare`` and ``spares-check`` not run. ECO 1's remade stage gave the same base check and routed the same nets, and its ``eco1-nets``, ``eco1-pins`` and ``eco1-fill-margin`` ran on it. ``make signoff`` therefore ended with exit status 2 at 22:35:49 UTC, 2 h 56 min after it started. ``make abstract-compare`` and ``make spares-check`` then ran in the same clone and build folder. The first made ECO 1's views and GDS again from the remade ECO 1 database and passed (``abstract: build/views/kauai_dsp.lef matches release 1.4, 108 pins``, and the same for ``build/views/eco1/kauai_dsp.lef``), and the second passed (``spares: 58 clusters, 1044 cells``; every register within 163.23 um of a cluster). ECO 1's fill margin in the run equals T9's (``fill_margin.rst``).
+
+Against release 1.4 (R10), on ECO 1: setup +0.305 to +0.292 ns, hold +0.052 to +0.055 ns, power 35.80 to 30.26 mW, port skew 0.154 to 0.148 ns, clock slew 60.1 to 45.3 ps, arrival spread 0.359 to 0.433 ns, placed cells 30,824 to 32,100, wire length 2.32 to 2.78 m, static IR drop 0.094% to 0.123%, fill margin at 5% more wire capacitance +0.038 to +0.056 ns.

@@ -139,3 +139,10 @@ The floorplan check on T8's final database (``CHECK_DB=build/flow/7_final.odb``)
    PASS scan: 8 chains (clk_core 504, 504, 505, 504, 504, 505; clk_fab 313, 314), 3653 of 3653 flip-flops
    PASS slots: 1153 registers, worst 0.00 um
    PASS size: 32102 cells, +7.0% against 30000
+
+T9 ran the ECO stage again on the same placement, and the release run R12 rebuilt that base from an empty build folder. R12's own checks read, at both levels:
+
+::
+
+   PASS slots: 1153 registers, worst 0.00 um
+   PASS size: 32100 cells, +7.0% against 30000

@@ -347,7 +347,52 @@ area without fill, and utilization counts it with the macros over the core.
      - 0
      - 
      - 29.998 mW; 22,373 cells without buffers and ties; port skew 0.147 ns (core) and 0.181 ns (fabric), clock slew 74.5 ps; slots 1,153 at 0.00 um on the placed database
+   * - T6
+     - T5's RTL with the old slice table (712 slots) and the 15% Metal5 margin (4ef9b17), to tell the slots' share of T5's loss
+     - global route (+0.302 ns after the setup repairs, +0.153 ns after power recovery, 11 extra iterations); detailed routing was cut off by the end of the session, and the build did not survive
+     - +0.153 ns (global route)
+     -
+     -
+     - 0
+     -
+     -
+   * - T7
+     - T5's table with the X1 and X2 block 20 rows deeper (X2 from row 40, Booth digits from row 45), 5% Metal5 margin; a commit of a scratch clone, not on main
+     - global placement 0.00 ns, nothing to repair at placement; global route +0.222 ns after the setup repairs (47 endpoints under the 0.3 ns margin, worst ``accumulator[3].mantissa[10]``), +0.112 ns at ``u_store.w_data[24]`` after power recovery; detailed routing cut off by the end of the session, and the build did not survive
+     - +0.112 ns (global route)
+     -
+     -
+     - 0
+     -
+     -
+   * - T8
+     - T7's slice table on main (4429ffa), with the ECO stage's first round keeping its moves on GRT-0703 (88afb02); an empty build folder
+     - whole base flow, base cell sum, ECO 1's go/no-go GO (``spare_57_or2``), ECO 1, GDS and views; ``signoff run --record`` of both levels, stopped after its ``routing`` group once ``structure`` had failed at both levels on two buffers that the stopped repair had left with no signal pin connected (``wire17657``, ``wire17671``)
+     - +0.21 ns with fill (flow)
+     - 0
+     - +0.08 ns
+     - 0
+     -
+     - slots 1,153 at 0.00 um; 32,102 cells; every sign-off group that ran before it was stopped passed but ``structure``, ``slack`` 30 of 30 among them
+   * - T9
+     - T8 with the ECO stage's cleanup after a stopped repair (850f95b); T8's build folder from the ECO stage on
+     - ECO stage, base cell sum (af55c23), ECO 1's go/no-go GO (``spare_57_or2``, +0.360 ns projected), ECO 1, GDS and views; ``signoff run --record --only`` of the groups that give the record's figures at both levels (b5d7698); ``signoff run --release`` of both levels
+     - +0.292 ns (sign-off), +0.22 ns with fill (flow)
+     - 0
+     - +0.055 ns
+     - 0
+     - 0 (main rules)
+     - 30.262 mW; 32,100 placed cells; cell area 526,675 um2; wire 2,775,972 um; port skew 0.148 ns, clock slew 45 ps
+   * - R12
+     - release 1.5: a clean clone of 850f95b beside the locked files, an empty build folder, one ``make signoff``; moved forward to af55c23 (cell sum) and b5d7698 (record) during its flow
+     - whole flow of both levels and sign-off: SIGNOFF PASS at both levels with the kit's extra DRC rules; own checks passed, ``abstract-compare`` and ``spares-check`` by hand after the run, whose base checks had been stopped (``signoff.rst``)
+     - +0.292 ns (sign-off), +0.221 ns with fill
+     - 0
+     - +0.055 ns
+     - 0
+     - 0
+     - 30.262 mW; 32,100 cells; slots 1,153 at 0.00 um; IR drop 0.123%; figures equal to T9
 
 Records: ``clock_tree_gates.rst`` (G, H), ``first_signoff.rst`` (I),
 ``eco.rst`` (K1 to K6, M1 to M3), ``tie_cells.rst`` (N1), ``wire_parasitics.rst`` (J, L, L2),
-``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S5, R8, R10), ``signoff.rst`` also R8 to R10, T2 and T3, ``power.rst`` (T2), ``eco1.rst`` (T2 to T4), ``slots.rst`` and ``signoff.rst`` also T5, ``reset.rst`` (the reset bench).
+``correlation.rst`` (L2), ``signoff.rst`` (M3, R1, R2, N1, N1b, R3, R4, R5, R5b), ``slots.rst`` (R2, R3, R5), ``fill_margin.rst`` (N2, R5), ``density.rst`` (R4, R5), ``buffer_chains.rst`` and ``fill.rst`` (E6, R6), ``antenna_lef.rst`` (R7), ``signoff.rst`` and ``fill_margin.rst`` also R6 and R7, ``eco1.rst`` (S1 to S5, R8, R10), ``signoff.rst`` also R8 to R10, T2 and T3, ``power.rst`` (T2), ``eco1.rst`` (T2 to T4), ``slots.rst`` and ``signoff.rst`` also T5 to T9, ``eco1.rst`` also T9 and R12, ``signoff.rst`` also R12, ``reset.rst`` (the reset bench).
