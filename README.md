@@ -44,7 +44,7 @@ Release 1.5 replaces release 1.4 with a new base and ECO 1 made again on it. It 
 - The multiplier slots (review row DR20): the X1 partial products and Booth signs, the X2 sum and carry words and both stages' exponents and flags are placed by the slice script in the columns of the product's weights, from row 40 of the channel, and fixed before global placement (integration notes, section Slice placement script; `runs/slots.rst`).
 - The ECO stage keeps the moves of a setup repair that the incremental global route stops with GRT-0703, in both rounds, and deletes the cells that the stopped move left without a connected signal pin (`flow/eco.tcl`).
 
-Its release run, R12 in `runs/table.rst`, cloned commit 850f95b into a new folder beside the locked files, linked an empty build folder and ran `make signoff` once, from 19:39 to 22:36 UTC on 2026-12-22, at 8 threads. While its flow ran, the clone was moved forward twice with `git pull`, each time before the stage that reads the new file: to af55c23, the base cell sum, written from trial T9's build of the same flow, while R12 was in global routing, and to b5d7698, the record, during R12's ECO stage. Neither commit changes a script, constraint or RTL file. `runs/signoff.rst` has the record of the run.
+Its release run, R12 in `runs/table.rst`, cloned commit 850f95b into a new folder beside the locked files, linked an empty build folder and ran `make signoff` once, from 19:39 to 22:36 UTC on 2026-12-22, at 8 threads. While its flow ran, the clone was moved forward twice with `git pull`, each time before the stage that reads the new file: to af55c23, the base cell sum, written from trial T9's build of the same flow, while R12 was in detailed routing, and to b5d7698, the record, during R12's ECO stage. Neither commit changes a script, constraint or RTL file. `runs/signoff.rst` has the record of the run.
 
 - `make signoff`: **SIGNOFF PASS** on `kauai_dsp` (31 passed; frozen, rebuilt and levels not applicable) and on `kauai_dsp_eco1` (32 passed, `frozen`, `goals` and `faults` among them), each with `record` 16 of 16. The rebuilt base matched the committed cell sum, the cone proof passed, and ECO 1's go/no-go gave GO with `spare_57_or2` (new `irq` path projected at +0.360 ns with fill).
 - Own checks: floorplan, scan, slot and size targets, scan shift through all eight chains, the four-state reset check, the read-back of the views at both corners with the antenna figures, timing with the fill in both modes, buffer chains and density passed at both levels in the run, and so did ECO 1's `eco1-nets`, `eco1-pins` (+0.362 ns at the new `irq` D pin with the fill) and `eco1-fill-margin`. The base's `abstract-compare` and `spares-check` did not run inside `make signoff`, which exited with status 2: the move to the new cell sum made the own checks' sub-makes key ECO 1 anew and build it again, and the base's `abstract-compare` sub-make was stopped by hand so that two ECO 1 runs would not share one build folder. Both then ran by hand in the same clone and build folder and passed.
