@@ -50,7 +50,7 @@ Its release run, R12 in `runs/table.rst`, cloned commit 850f95b into a new folde
 - Own checks: floorplan, scan, slot and size targets, scan shift through all eight chains, the four-state reset check, the read-back of the views at both corners with the antenna figures, timing with the fill in both modes, buffer chains and density passed at both levels in the run, and so did ECO 1's `eco1-nets`, `eco1-pins` (+0.362 ns at the new `irq` D pin with the fill) and `eco1-fill-margin`. The base's `abstract-compare` and `spares-check` did not run inside `make signoff`, which exited with status 2: the move to the new cell sum made the own checks' sub-makes key ECO 1 anew and build it again, and the base's `abstract-compare` sub-make was stopped by hand so that two ECO 1 runs would not share one build folder. Both then ran by hand in the same clone and build folder and passed.
 - `signoff run --release` of each level ran on trial T9's build, from two clones of b5d7698, before R12 reached its sign-off: **SIGNOFF PASS** at both (31 and 32 passed, `record` 16 of 16). Their DRC left the kit's extra rules out, as the command does for a release of over 10,000 cells; R12's `make signoff` ran them and passed.
 - The record, `runs/signoff.csv`, was written by `signoff run --record --only` of the groups that give its figures, on T9's build at both levels (commit b5d7698). R12's `record` item compared its own figures with it and passed at both levels.
-- CI: `.ci/run` with an empty HOME passed on clean clones of 4429ffa (11 min 11 s) and b3c3f72 (11 min 7 s), the last commit before these records.
+- CI: `.ci/run` with an empty HOME passed on clean clones of 4429ffa (11 min 11 s), b3c3f72 (11 min 7 s), the last commit before these records, and 5e88a79 (10 min 17 s), which differs from this README only in this line.
 
 Against release 1.4 (R10), on ECO 1: setup went from +0.305 to +0.292 ns, hold from +0.052 to +0.055 ns, power from 35.80 to 30.26 mW, port skew from 0.154 to 0.148 ns and the largest clock slew from 60 to 45 ps. The arrival spread rose from 0.359 to 0.433 ns, within sign-off's bars. The cells rose from 30,824 to 32,100 and the wire from 2.32 to 2.78 m, most of both for the multiplier slots, whose diagonal X1 array adds horizontal wire.
 
